@@ -1,0 +1,597 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst    Outcrop-PWU specification and implementation plan
+.. ----------------------------------------------------------------------------
+
+===========================================
+Outcrop-PWU per-plane warp unit
+===========================================
+
+1. Design
+=========
+
+Outcrop-PWU resamples every binary plane of a 1280 x 800 DMD frame through a
+homography that the tracking processor refreshes between planes. It is built
+in IHP SG13G2 for a 155 MHz core clock as two levels. The top level
+``pwu_top`` holds the pose intake, the source-row distributor, the plane
+sequencer, the APB register file and eight single-port strip SRAMs. It
+instantiates four copies of the hardened partition ``pwu_lane``
+(``u_lane0`` to ``u_lane3``). Lane q owns output columns 320q to 320q + 319
+and holds four two-port window SRAMs. Data flows west to east.
+
+The run width W (``RUN_WIDTH`` in ``pwu_pkg``) is the number of output bits
+that each lane produces per cycle. Its legal values are 8, 10 and 16, and the
+design is built at W = 16. A plane then takes 256,000 / W = 16,000 cycles of
+runs plus a boundary gap of a few cycles.
+
+2. Clocks, resets and modes
+===========================
+
+The design has two clocks and two modes.
+
+.. table:: Clocks
+
+   ========  ===========  ===========  =====================================
+   Clock     func         shift        Domain
+   ========  ===========  ===========  =====================================
+   clk       6.45 ns      40 ns        everything but the APB register file
+   pclk      20 ns        40 ns        APB register file and its crossings
+   ========  ===========  ===========  =====================================
+
+``pclk`` is asynchronous to ``clk``. Uncertainty is 0.2 ns for setup and
+50 ps for hold in both modes. Timing is signed off at slow_1p08V_125C with 5%
+on-chip variation, and hold also at fast_1p32V_m40C.
+
+Each domain has one reset synchronizer at the top, with asynchronous
+assertion and release on the second rising edge of its clock. ``rst_n``
+resets the core domain and ``presetn`` the APB domain. The core synchronizer
+output reaches each lane's ``rst_n`` pin through buffers only. In mode
+``shift`` (``scan_mode`` = 1) both synchronized resets are held inactive.
+
+2.1 Core reset alone
+--------------------
+
+A core reset clears the pipelines, the strip buffers and readout, the pose
+buffers, the row counts, every core-side counter and the core's staged and
+shadow copies of the configuration. While it lasts, ``src_tready``,
+``pose_ready`` and every ``stripN_tvalid`` are low. A strip that was being
+sent is cut off without ``stripN_tlast``. The APB registers keep their values.
+Once the core leaves reset, the APB side sends the configuration again, and no
+plane starts before the staged copy has been loaded from it. After the reset
+the source intake waits for a beat with ``src_tuser`` and the pose intake
+starts a new update with the next word.
+
+While the core is in reset, and until its release has been seen in the
+``pclk`` domain (two ``pclk`` edges after the core synchronizer releases), an
+APB access to a core-side register completes in its first access cycle with
+``apb_pslverr`` set, and a read returns 0. An access that is waiting for the
+core when the core reset asserts completes within three ``pclk`` cycles with
+``apb_pslverr`` set. APB-only registers (``ID``, ``CTRL``, ``SCRATCH``)
+respond normally throughout.
+
+2.2 APB reset alone
+-------------------
+
+An APB reset returns ``CTRL`` and ``SCRATCH`` to their defaults and holds
+``apb_pready`` low, so no APB transfer completes while ``presetn`` is low.
+The core is not reset. Once the APB domain leaves reset it sends the default
+configuration to the core, whose staged copy takes it a few cycles later. The
+plane in progress finishes with its own configuration. Because the default
+``CTRL.enable`` is 0, no further plane starts until software sets it again.
+
+2.3 Scan
+--------
+
+Every flip-flop is scanned except the first stage of each synchronizer. Each
+lane has five chains on its ``scan_in`` and ``scan_out`` pins. The top has two
+``clk`` chains and one ``pclk`` chain of its own, so the top has 23 chains.
+No chain mixes clock domains or ends on a synchronizer's first stage. In
+mode ``shift``, ``scan_en`` and ``scan_mode`` are 1, every clock gate is
+forced on through its test enable and both resets are held inactive. In mode
+``func`` both are 0.
+
+3. Function
+===========
+
+3.1 Homography
+--------------
+
+An output pixel (x, y) of the 1280 x 800 plane samples the source plane at
+
+   u = (h0 x + h1 y + h2) / D,   v = (h3 x + h4 y + h5) / D,
+   D = h6 x + h7 y + 1
+
+rounded to the nearest source pixel. A sample outside the source image takes
+the fill value ``CTRL.fill``. The eight coefficients are 32-bit two's
+complement words in the formats below.
+
+.. table:: Coefficient formats
+
+   ==========  ===================  ==================  ===================
+   Word        Term                 Fraction bits       Range
+   ==========  ===================  ==================  ===================
+   h0, h1      u per x, u per y     24                  -128 to 128
+   h2          u offset (pixels)    16                  -32768 to 32768
+   h3, h4      v per x, v per y     24                  -128 to 128
+   h5          v offset (pixels)    16                  -32768 to 32768
+   h6, h7      D per x, D per y     40                  -2^-9 to 2^-9
+   ==========  ===================  ==================  ===================
+
+The warp envelope is a displacement of at most 24 rows and 96 columns with a
+local scale from 0.8 to 1.25. Inside it every run of W samples lies within
+two adjacent source rows and 20 columns, so one window read serves the run.
+A pose outside the envelope gives defined results by the rules of 3.4.
+
+3.2 Arithmetic
+--------------
+
+All quantities below are integers. ``a >> n`` is an arithmetic shift, that is
+floor(a / 2^n). ``sat_n(a)`` limits a to the n-bit two's complement range
+[-2^(n-1), 2^(n-1) - 1]. ``clamp(a, lo, hi)`` limits a to [lo, hi].
+
+Each lane splits its 320 columns of output row y into runs of W pixels. Run
+j (j = 0 to 320 / W - 1) starts at x0 = 320 q + W j. For every run the lane
+forms the exact linear terms
+
+   Nu = h0 x0 + h1 y + h2 * 2^8            (scale 2^24)
+   Nv = h3 x0 + h4 y + h5 * 2^8            (scale 2^24)
+   Dn = h6 x0 + h7 y + 2^40                (scale 2^40)
+
+Nu and Nv fit in 44 bits and Dn in 45 bits. They are linear in x0 and y, so
+the lane steps them exactly (by h0 W per run and h1 per row, and likewise).
+
+The reciprocal is taken of the denominator limited to [0.5, 2):
+
+   Dc = clamp(Dn >> 18, 2^21, 2^23 - 1)     (scale 2^22)
+   R  = floor(2^44 / Dc)                    (scale 2^22, 2^21 < R <= 2^23)
+
+R is exact, the truncated quotient, with no rounding. The products and
+differences follow.
+
+   nu  = sat_22(Nu >> 16)                   (scale 2^8)
+   nv  = sat_22(Nv >> 16)
+   u0  = (nu R) >> 14                       (scale 2^16)
+   v0  = (nv R) >> 14
+   a   = ((h0 >> 8) R) >> 22                (scale 2^16)
+   b   = ((h3 >> 8) R) >> 22
+   e   = ((h6 >> 8) R) >> 22                (scale 2^32)
+   du  = a - (((u0 >> 8) e) >> 24)          (scale 2^16)
+   dv  = b - (((v0 >> 8) e) >> 24)
+   dut = sat_20(du)
+   dvt = sat_20(dv)
+   mu  = (dut e) >> 28                      (scale 2^20)
+   mv  = (dvt e) >> 28
+   U0  = u0 * 2^4,  DU = dut * 2^4 - mu,  DDU = -2 mu      (scale 2^20)
+   V0  = v0 * 2^4,  DV = dvt * 2^4 - mv,  DDV = -2 mv
+
+du and dv are the first derivatives of u and v along x, e is D'/D, and DU and
+DDU are the first and second forward differences of the quadratic that
+matches u at x0 to second order. The widths that hold every value are: R 24
+bits unsigned, u0 and v0 31 bits, a, b and du 26 bits, e 26 bits, mu 17
+bits, U0 36 bits, DU 25 bits and DDU 18 bits, all signed except R.
+
+3.3 Forward-difference expansion
+--------------------------------
+
+The W sample positions of the run follow the second-order recurrence
+
+   p_0 = U0,  d_0 = DU,  p_(k+1) = p_k + d_k,  d_(k+1) = d_k + DDU
+
+so that p_k = U0 + k DU + (k (k - 1) / 2) DDU exactly, and the same for v
+with V0, DV and DDV. The source column and row of sample k (k = 0 to W - 1)
+are
+
+   col_k = (pu_k + 2^19) >> 20,   row_k = (pv_k + 2^19) >> 20
+
+which rounds half up. Sample k gives output bit k of the run, that is output
+pixel (x0 + k, y).
+
+3.4 Sample rules
+----------------
+
+Each sample takes the first rule below that applies.
+
+.. table:: Sample rules for lane q, output row y
+
+   ===  ========================================================  ============  ========
+   No.  Condition                                                 Value         Clamped
+   ===  ========================================================  ============  ========
+   1    col_k outside 0 to 1279 or row_k outside 0 to 799         fill          no
+   2    c_k = col_k - (320 q - 96) outside 0 to 511               fill          yes
+   3    row_k outside y - 25 to y + 26                            fill          yes
+   4    row_k outside {rb, rb + 1} or c_k - 32 wb outside 0..63   fill          yes
+   5    otherwise                                                 source bit    no
+   ===  ========================================================  ============  ========
+
+The run's read base is rb = min(row_0, row_(W-1)) and wb = floor(cb / 32)
+with cb = min(c_0, c_(W-1)). A clamped sample adds one to the lane's clamp
+counter (16 bits, wrapping), which APB reads as ``CLAMPq``.
+
+3.5 Window
+----------
+
+The window of lane q covers source columns 320 q - 96 to 320 q + 415 (16
+words of 32 columns) and 64 rows, held in four 256 x 32 two-port SRAMs.
+Source rows occupy ring slots given by a free-running source row count modulo
+64, which carries on across planes. Every plane has exactly 800 rows, so row r
+of plane k sits in slot (32 k + r) mod 64, and the plane's slot base is 0 for
+even planes and 32 for odd ones.
+
+SRAM (p, w) holds the rows whose slot is of parity p and the window words of
+parity w, at address {slot[5:1], word[3:1]}. One read cycle gives rows rb and
+rb + 1 and window words wb and wb + 1, that is 128 bits. The SRAM that would
+read a row outside 0 to 799, a row outside y - 25 to y + 26 or a word outside
+0 to 15 is not enabled in that cycle, and the gather gives those samples the
+fill value as rule 2, 3 or 4 of 3.4 says.
+
+A source beat b (columns 64 b to 64 b + 63) of row r is broadcast to every
+lane. Lane q writes its 32-bit halves i = 0, 1 (source word 2 b + i) as window
+word w = 2 b + i - 10 q + 3 when 0 <= w <= 15, into SRAM (slot parity, w[0]).
+Window words that lie outside the image are never written, and no sample can
+read them (rule 1).
+
+3.6 Row rules
+-------------
+
+Let a lane work on output row y of plane k. It may issue the row's runs only
+when source rows up to min(y + 26, 799) of plane k are written. The
+distributor writes source row s (a global row count) only when every lane
+has retired global row s - 39, the last row whose slot s can hold. Rows that
+a lane reads for output row y lie within y - 25 to y + 26 (rule 3), so an
+enabled read and a write never meet on one SRAM address. The window wrapper
+asserts this in every cycle.
+
+Rows cross the lane boundary as plane-relative counts (0 to 800) with a plane
+parity bit, because the written and the needed rows can differ by more than 64
+across a plane boundary. The distributor keeps the relation between its own
+plane and the lanes' plane, which differ by at most one.
+
+All lanes start every plane together, so the lanes' plane is the plane that
+the sequencer started last. ``row_wr_parity`` is that plane's parity, and
+``row_wr_count`` the number of its source rows written so far: 800 once the
+distributor has moved on to the next plane, and 0 while it has not yet begun
+the plane. Both switch to the new plane in the plane start cycle, together
+with ``coef_valid``. A lane therefore never loses a grant that it still needs
+while the distributor writes the first rows of the next plane.
+
+``row_ret_parity`` and ``row_ret_count`` of a lane refer either to the plane
+that the distributor's next row belongs to, or to the plane before it. The
+distributor may write row r of plane T when, for every lane, the parities are
+equal and ``row_ret_count`` >= r - 38, or they differ, r <= 38 and
+``row_ret_count`` >= 762 + r.
+
+4. Interfaces
+=============
+
+4.1 Top-level ports
+-------------------
+
+The top-level ports are listed below. Budgets apply to every port of an
+interface in both directions and count from the mean clock arrival at the
+registers. Every input is driven by ``sg13g2_buf_4`` and every output drives
+10 fF.
+
+.. table:: Top-level ports
+
+   ====  ==========================  ==================================================  =====  ======
+   Edge  Interface                   Ports                                               Clock  Budget
+   ====  ==========================  ==================================================  =====  ======
+   West  core clock and reset        clk, rst_n
+   West  source stream               src_tdata[63:0], src_tvalid, src_tready,            clk    3.2 ns
+                                     src_tlast, src_tuser
+   West  pose port                   pose_data[31:0], pose_valid, pose_ready, pose_last  clk    2.9 ns
+   East  strip buses, N = 0 to 3     stripN_tdata[31:0], stripN_tvalid, stripN_tready,   clk    3.5 ns
+                                     stripN_tlast, stripN_tuser
+   South APB                         pclk, presetn, apb_paddr[11:0], apb_psel,           pclk   9 ns
+                                     apb_penable, apb_pwrite, apb_pwdata[31:0],
+                                     apb_prdata[31:0], apb_pready, apb_pslverr
+   South scan                        scan_en, scan_mode, scan_in[22:0], scan_out[22:0]   both   shift
+   ====  ==========================  ==================================================  =====  ======
+
+The transfer rules at each port, and the outcome wherever two requests meet,
+are specified in the interface description.
+
+4.2 Lane ports
+--------------
+
+Each pin sits on the edge that faces its partner: ``run_`` pins on the east
+edge and every other pin on the west edge. The lane has these ports.
+
+.. table:: Lane ports
+
+   ======================  =====  ====  ========================================================
+   Port                    Dir    Edge  Meaning
+   ======================  =====  ====  ========================================================
+   clk, rst_n              in     west  core clock and reset
+   lane_index[1:0]         in     west  q, tied per instance by the top
+   coef_valid              in     west  one-cycle plane start
+   coef_parity             in     west  plane parity, selects the bank written
+   coef_slot_base[5:0]     in     west  ring slot of the plane's source row 0
+   coef_data[255:0]        in     west  h0 to h7, h_i at bits 32 i + 31 to 32 i
+   cfg_fill                in     west  fill value of the plane, taken with coef_valid
+   coef_ready              out    west  every run of the plane has been issued, or no plane
+   win_valid               in     west  one source beat to be written
+   win_slot[5:0]           in     west  ring slot of the beat's row
+   win_beat[4:0]           in     west  beat index in the row, 0 to 19
+   win_data[63:0]          in     west  bit i is source column 64 win_beat + i
+   row_wr_count[9:0]       in     west  source rows of plane row_wr_parity written, 0 to 800
+   row_wr_parity           in     west  parity of the plane that row_wr_count counts
+   row_ret_count[9:0]      out    west  output rows retired, 0 to 800
+   row_ret_parity          out    west  parity of the plane that row_ret_count counts
+   stat_clamp_count[15:0]  out    west  clamped samples, wrapping
+   scan_en                 in     west  scan enable and clock-gate test enable
+   scan_in[4:0]            in     west  scan chain inputs
+   scan_out[4:0]           out    west  scan chain outputs
+   run_valid               out    east  one output run
+   run_first               out    east  the first run of a plane (row 0, run 0)
+   run_data[W-1:0]         out    east  bit k is output pixel (x0 + k, y)
+   run_credit              in     east  one run credit returned
+   ======================  =====  ====  ========================================================
+
+4.3 Lane protocol
+-----------------
+
+The top raises ``coef_valid`` for one cycle, and only while every lane shows
+``coef_ready``. The lane writes ``coef_data``, ``coef_slot_base`` and
+``cfg_fill`` into its bank ``coef_parity``, starts the plane at row 0 and
+run 0, and drops ``coef_ready`` on the next cycle. It raises ``coef_ready``
+again in the cycle after it issues the plane's last run. Every run carries
+the parity of its plane through the pipeline and reads that bank at each
+stage, so the last runs of a plane finish with the plane's own coefficients,
+slot base and fill value while the next plane starts.
+
+The lane issues at most one run per cycle, in row-major order, when all of
+these hold: it has a plane in progress, its credit count is above zero, and
+``row_wr_parity`` equals the plane's parity with ``row_wr_count`` at least
+min(y + 27, 800). The credit count is 32 after reset, falls by one at each
+issue and rises by one for each ``run_credit`` pulse. A run appears on
+``run_valid`` 22 cycles after the cycle of its issue. The lane never stalls
+inside its pipeline.
+
+``row_ret_count`` and ``row_ret_parity`` change when the last run of output
+row y passes the window read. They then give y + 1 and the run's plane
+parity. After reset they read 800 with parity 1, as if the plane before the
+first had been retired. The update reaches the west pins two cycles later.
+
+The top returns one ``run_credit`` for every run that it has written, once
+it has strip space for one more run than it has promised. It never returns
+more credits than the lane has spent.
+
+5. Units
+========
+
+The units below are planned, one module per file. SRAMs, clock gates and
+synchronizers are used only through their wrappers.
+
+.. table:: Units
+
+   =====  ==================  =======================================================
+   Level  Unit                Job
+   =====  ==================  =======================================================
+   lane   pwu_lane_ctrl       plane start, row and run issue, credit, row retire
+   lane   pwu_hom_eval        exact Nu, Nv, Dn per run, products and differences
+   lane   pwu_recip           pipelined reciprocal of Dc
+   lane   pwu_run_expand      W sample positions by forward differences
+   lane   pwu_win_addr        read base, SRAM addresses and enables, sample selects
+   lane   pwu_win_mem         four two-port window SRAMs, write and read sides
+   lane   pwu_gather          W two-row gathers from the registered 128-bit read
+   lane   pwu_lane_out        output run register at the east edge
+   top    pwu_src_intake      AXI4-Stream slave, row and plane framing, errors
+   top    pwu_pose_intake     eight-word pose update, pending and ready buffers
+   top    pwu_row_dist        ring slots, window write broadcast, row counts
+   top    pwu_plane_seq       plane start, coefficient broadcast, latency capture
+   top    pwu_strip_buf       strip writer, ping-pong pair and credit, per quarter
+   top    pwu_strip_out       strip readout as AXI4-Stream master, per quarter
+   top    pwu_apb_regs        APB register file and clock-domain crossings
+   both   pwu_ram_2p          two-port window SRAM wrapper
+   top    pwu_ram_1p          single-port strip SRAM wrapper
+   both   pwu_clock_gate      clock gate with test enable (sg13g2_slgcp_1)
+   both   pwu_sync            two-stage synchronizer
+   =====  ==================  =======================================================
+
+5.1 Configuration path
+----------------------
+
+Configuration reaches the core ahead of its use. Each write to ``CTRL``, and
+the end of either reset, starts a four-phase request and acknowledge transfer
+of the whole configuration from the ``pclk`` domain into a ``clk``-domain
+staging register. At each plane start the plane sequencer copies the staging
+register into the shadow in the same cycle, and the shadow's fill value goes
+out with the coefficients. The staged enable decides whether a plane may
+start, so a later ``CTRL.enable`` = 1 is seen without a plane start. No plane
+starts while the staging register has not been loaded since the core reset.
+
+5.2 Pose intake
+---------------
+
+An update is exactly eight words h0 to h7, with ``pose_last`` on h7. The word
+count starts at zero after reset and after every update. An update whose
+``pose_last`` comes before the eighth word ends there. One with no
+``pose_last`` on the eighth word goes on until the word that has it. Either is
+dropped and counted in ``POSE_ERRORS``, and the next word starts a new update.
+There is no rule that drops words after a reset. An update cut by a core
+reset is followed by the tracker's remaining words, which end with an early
+``pose_last`` and are dropped by the same length check.
+
+A complete update is committed into the ready buffer in the cycle after its
+last word, and ``pose_ready`` is low in that cycle only. A commit that finds
+an unused update in the ready buffer replaces it and adds one to
+``POSE_REPLACED``. A plane start takes the ready update. When a start and a
+commit fall in the same cycle, the start takes the older update and the new
+one stays ready, with no replacement counted.
+
+5.3 Source intake
+-----------------
+
+A plane begins with a beat that has ``src_tuser`` set and has 800 rows of 20
+beats, each row ending with ``src_tlast``. The intake keeps this frame for the
+distributor whatever the stream does, and counts each fault once in
+``SRC_ERRORS``.
+
+.. table:: Source stream faults
+
+   ========================================  ==========================================================
+   Fault                                     Outcome
+   ========================================  ==========================================================
+   no src_tuser where a plane must begin     beats are taken and dropped until one has src_tuser
+   src_tuser inside a plane                  taken as an ordinary beat
+   src_tlast before beat 19 (short row)      the row ends there, and the distributor writes zero beats
+                                             for the rest of it while src_tready is low
+   no src_tlast on beat 19 (long row)        the row ends at beat 19, and the beats up to and including
+                                             the next one with src_tlast are dropped
+   ========================================  ==========================================================
+
+``src_tready`` is low while the core is in reset and while the distributor may
+not write the next row.
+
+5.4 Strip buffers and readout
+-----------------------------
+
+Each quarter has two strip SRAMs used in turn. A strip is 25 output rows of
+320 bits, 10 words a row and 250 words in all, at address 10 r + w. Output
+column c of the quarter is bit c mod 32 of word c / 32. A strip is complete
+when its last word is written, and the readout then sends its 250 words in
+order on ``stripN_tdata`` with ``stripN_tlast`` on word 249 and
+``stripN_tuser`` on word 0 of a plane's first strip. The writer starts a strip
+in an SRAM only when that SRAM has been read out, which the credit ensures. A
+strip pair refills only after its last strip has drained, so full rate needs
+each serializer to take a strip's 250 words within about 460 cycles.
+
+6. Registers
+============
+
+The register file has the map below. Offsets are byte addresses on
+``apb_paddr``. Core-side registers are read through a request and acknowledge
+crossing, and hold ``apb_pready`` low for a few cycles. A write to a
+read-only register has no effect and no error. An address outside the map
+gives ``apb_pslverr`` and reads 0.
+
+.. table:: Register map
+
+   ======  ==============  ======  ======  ==============  ===================================================
+   Offset  Name            Access  Side    Reset           Content
+   ======  ==============  ======  ======  ==============  ===================================================
+   0x000   ID              RO      APB     0x5057_01_10    [31:16] 0x5057, [15:8] revision, [7:0] run width
+   0x004   CTRL            RW      APB     0               [0] enable, [1] fill value
+   0x008   STATUS          RO      core    0               [0] plane in progress, [1] pose ready,
+                                                           [2] source inside a plane, [3] staging loaded
+   0x00C   PLANES          RO      core    0               planes started, wrapping
+   0x010   POSE_ERRORS     RO      core    0               malformed updates dropped
+   0x014   POSE_REPLACED   RO      core    0               ready updates replaced unused
+   0x018   SRC_ERRORS      RO      core    0               source stream faults
+   0x01C   LATENCY         RO      core    0               last pose-to-strip latency, cycles
+   0x020   CLAMP0          RO      core    0               [15:0] lane 0 clamped samples
+   0x024   CLAMP1          RO      core    0               [15:0] lane 1 clamped samples
+   0x028   CLAMP2          RO      core    0               [15:0] lane 2 clamped samples
+   0x02C   CLAMP3          RO      core    0               [15:0] lane 3 clamped samples
+   0x030   POSES           RO      core    0               complete pose updates committed
+   0x040   SCRATCH         RW      APB     0               software scratch
+   ======  ==============  ======  ======  ==============  ===================================================
+
+7. Latency and throughput
+=========================
+
+The latency runs from the last pose word arriving at a waiting plane boundary
+to the first warped strip word of that plane written into a strip SRAM. A
+boundary is waiting when every lane shows ``coef_ready``, the staged enable
+is 1 and no ready update is held. Let the last word be taken at clock edge
+t_a and let the last of the four quarters' first strip writes of the plane
+happen at edge t_w. ``LATENCY`` then holds t_w - t_a + 1, counting both
+edges, which is the count that the table below uses. The window is assumed to
+hold the needed rows.
+
+.. table:: Latency at W = 16
+
+   ================================================  ======
+   Step                                              Cycles
+   ================================================  ======
+   pose input register and commit                    2
+   plane start, top launch and lane capture          2
+   run issue                                         1
+   first run's Nu, Nv and Dn                         1
+   reciprocal                                        8
+   products and differences                          6
+   forward-difference expansion                      2
+   window address and bank select                    1
+   SRAM read and read register                       2
+   gather                                            1
+   lane output register and top capture              2
+   word assembly (second run of the word)            1
+   strip SRAM write                                  1
+   total                                             30
+   reserve                                           2
+   ================================================  ======
+
+At W = 8 a strip word takes four runs, so word assembly takes 3 cycles and
+the total is 32 with no reserve. At W = 10 the first word also needs four
+runs, and the packer must place a run that straddles two words in the same
+cycle, which again gives 32. The lane pipeline, from the issue register to
+the output register, is 22 stages at every W.
+
+Throughput is one run per lane per cycle. The source supplies one 64-bit
+beat per cycle, which just matches W = 16, so the workload keeps the source
+valid. Between planes the gap is the time from the last run's issue to the
+next plane's first issue, about four cycles.
+
+8. Floorplan
+============
+
+Utilization here is standard-cell area over a region's free area (its core
+less macro footprints and halos), measured by the project's own script.
+Sign-off's figure, which counts macros and at the top the lanes, is reported
+beside it. The floorplan below is the plan's starting point. It is re-derived
+from the trial synthesis with scan at 62% in each lane and 64% in the top's
+own area, and the die stays within 7.0 mm2 with an aspect ratio of about 2.
+The derived sizes and the run that gave them are recorded in the run table.
+
+.. table:: Planned regions
+
+   =============  ===================================  ==============================================
+   Region         Place (um)                           Contents
+   =============  ===================================  ==============================================
+   die            3850 x 1800                          the whole block
+   west region    x 0 to 260                           source and pose intake, distributor, plane
+                                                       sequencer, broadcast registers, APB file at
+                                                       the south-west corner
+   lanes          x 260 to 3510, about 420 tall,       u_lane0 at the south to u_lane3 at the north,
+                  30 um channels                       all R0
+   east region    x 3510 to 3850                       strip SRAM pairs level with their lanes,
+                                                       strip writers and readout, strip pins east
+   =============  ===================================  ==============================================
+
+Inside a lane the west 1,750 um hold the input registers, run control and
+the homography evaluator. The east part holds the window SRAMs as a 2 x 2
+block, the north row at R0 and the south row at MX, so that every pin faces
+a central channel of about 140 um. The registered 128-bit read, the address
+logic and the W gathers sit in that channel, and the output register column
+on the lane's east edge. The SRAM's clock-to-output is 5.26 to 5.57 ns at the
+slow corner, so the read register sits at the DOUT pins and the SRAM clock
+pins are clocked about 1 ns early. In the east region each strip pair stands
+upright beside its lane, one SRAM at R90 and one at R270, with their pins
+facing a shared logic channel.
+
+Lane signals use Metal1 to Metal5. The lane grid has Metal1 rails, Metal5
+straps across the SRAMs' Metal4 supply pins, and TopMetal1 straps, which are
+the lane's supply pins. Top signals use up to TopMetal1, and TopMetal2 carries
+the top's power, joined to the lanes' TopMetal1 pins. The 3% static IR drop
+is shared as 2.0% inside a lane and 1.0% at the top.
+
+9. Clock tree and clock gating
+==============================
+
+``clk`` enters the west edge between ``u_lane1`` and ``u_lane2``. The top tree
+feeds the west region, each lane's ``clk`` pin and, along the middle channel,
+the east region. It is balanced to the insertion delay of the lanes' timing
+views, so that the broadcast registers and the strip writers are clocked close
+to the lane registers they talk to. ``pclk`` enters on the south edge and stays
+in the APB corner.
+
+Clock gates with a test enable (``sg13g2_slgcp_1``) gate the lane pipeline
+when no run is in flight, the SRAM ports when they are idle, and the APB
+register banks.
+
+10. Size
+========
+
+The estimates are about 27,000 cells per lane and 20,000 at the top, about
+128,000 in all, with 24 SRAMs. Cells are counted at the first synthesis, and
+W is then set to the legal value whose total comes nearest 128,000.
