@@ -142,7 +142,7 @@ the lane steps them exactly (by h0 W per run and h1 per row, and likewise).
 The reciprocal is taken of the denominator limited to [0.5, 2):
 
    Dc = clamp(Dn >> 18, 2^21, 2^23 - 1)     (scale 2^22)
-   R  = floor(2^44 / Dc)                    (scale 2^22, 2^21 < R <= 2^23)
+   R  = floor(2^44 / Dc)                    (scale 2^22, 2^21 <= R <= 2^23)
 
 R is exact, the truncated quotient, with no rounding. The products and
 differences follow.
