@@ -20,8 +20,8 @@ and holds four two-port window SRAMs. Data flows west to east.
 
 The run width W (``RUN_WIDTH`` in ``pwu_pkg``) is the number of output bits
 that each lane produces per cycle. Its legal values are 8, 10 and 16, and the
-design is built at W = 16. A plane then takes 256,000 / W = 16,000 cycles of
-runs plus a boundary gap of a few cycles.
+design is built at W = 8 (section 10). A plane then takes 256,000 / W =
+32,000 cycles of runs plus a boundary gap of a few cycles.
 
 2. Clocks, resets and modes
 ===========================
@@ -136,7 +136,7 @@ forms the exact linear terms
    Nv = h3 x0 + h4 y + h5 * 2^8            (scale 2^24)
    Dn = h6 x0 + h7 y + 2^40                (scale 2^40)
 
-Nu and Nv fit in 44 bits and Dn in 45 bits. They are linear in x0 and y, so
+Nu, Nv and Dn fit in 44 bits. They are linear in x0 and y, so
 the lane steps them exactly (by h0 W per run and h1 per row, and likewise).
 
 The reciprocal is taken of the denominator limited to [0.5, 2):
@@ -144,43 +144,52 @@ The reciprocal is taken of the denominator limited to [0.5, 2):
    Dc = clamp(Dn >> 18, 2^21, 2^23 - 1)     (scale 2^22)
    R  = floor(2^44 / Dc)                    (scale 2^22, 2^21 <= R <= 2^23)
 
-R is exact, the truncated quotient, with no rounding. The products and
-differences follow.
+R is exact, the truncated quotient, with no rounding. The start of the run
+is formed at full precision, and the differences from shortened operands,
+because an error in DU is multiplied by at most W - 1, and one in DDU by
+(W - 1)(W - 2) / 2, before it reaches a sample.
 
    nu  = sat_22(Nu >> 16)                   (scale 2^8)
    nv  = sat_22(Nv >> 16)
    u0  = (nu R) >> 14                       (scale 2^16)
    v0  = (nv R) >> 14
-   a   = ((h0 >> 8) R) >> 22                (scale 2^16)
-   b   = ((h3 >> 8) R) >> 22
-   e   = ((h6 >> 8) R) >> 22                (scale 2^32)
-   du  = a - (((u0 >> 8) e) >> 24)          (scale 2^16)
-   dv  = b - (((v0 >> 8) e) >> 24)
-   dut = sat_20(du)
-   dvt = sat_20(dv)
-   mu  = (dut e) >> 28                      (scale 2^20)
-   mv  = (dvt e) >> 28
-   U0  = u0 * 2^4,  DU = dut * 2^4 - mu,  DDU = -2 mu      (scale 2^20)
-   V0  = v0 * 2^4,  DV = dvt * 2^4 - mv,  DDV = -2 mv
+   hx  = sat_18(h0 >> 10)                   (scale 2^14)
+   hy  = sat_18(h3 >> 10)
+   hd  = h6 >> 13                           (scale 2^27)
+   Rs  = R >> 6                             (scale 2^16)
+   a   = (hx Rs) >> 16                      (scale 2^14)
+   b   = (hy Rs) >> 16
+   e   = (hd Rs) >> 17                      (scale 2^26)
+   du  = a - (((u0 >> 12) e) >> 16)         (scale 2^14)
+   dv  = b - (((v0 >> 12) e) >> 16)
+   dut = sat_18(du)
+   dvt = sat_18(dv)
+   mu  = ((dut >> 4) (e >> 5) + 2^15) >> 16 (scale 2^15)
+   mv  = ((dvt >> 4) (e >> 5) + 2^15) >> 16
+   DU  = 4 dut - 2 mu,   DDU = -4 mu        (scale 2^16)
+   DV  = 4 dvt - 2 mv,   DDV = -4 mv
 
 du and dv are the first derivatives of u and v along x, e is D'/D, and DU and
 DDU are the first and second forward differences of the quadratic that
-matches u at x0 to second order. The widths that hold every value are: R 24
-bits unsigned, u0 and v0 31 bits, a, b and du 26 bits, e 26 bits, mu 17
-bits, U0 36 bits, DU 25 bits and DDU 18 bits, all signed except R.
+matches u at x0 to second order. mu is rounded, so that a tiny du against an
+e of the other sign gives 0 and no false curvature. The widths that hold every
+value are R 24 bits and Rs 18 bits unsigned, and u0 and v0 31 bits, hx 18,
+hd 19, a 19, e 19, du 22, mu 12, DU 21 and DDU 14 bits signed. Over the
+envelope the sample positions stay within 0.01 pixel of the exact
+homography.
 
 3.3 Forward-difference expansion
 --------------------------------
 
 The W sample positions of the run follow the second-order recurrence
 
-   p_0 = U0,  d_0 = DU,  p_(k+1) = p_k + d_k,  d_(k+1) = d_k + DDU
+   p_0 = u0,  d_0 = DU,  p_(k+1) = p_k + d_k,  d_(k+1) = d_k + DDU
 
-so that p_k = U0 + k DU + (k (k - 1) / 2) DDU exactly, and the same for v
-with V0, DV and DDV. The source column and row of sample k (k = 0 to W - 1)
+so that p_k = u0 + k DU + (k (k - 1) / 2) DDU exactly, and the same for v
+with v0, DV and DDV. p_k fits in 32 bits and d_k in 21 bits. The source column and row of sample k (k = 0 to W - 1)
 are
 
-   col_k = (pu_k + 2^19) >> 20,   row_k = (pv_k + 2^19) >> 20
+   col_k = (pu_k + 2^15) >> 16,   row_k = (pv_k + 2^15) >> 16
 
 which rounds half up. Sample k gives output bit k of the run, that is output
 pixel (x0 + k, y).
@@ -249,9 +258,11 @@ All lanes start every plane together, so the lanes' plane is the plane that
 the sequencer started last. ``row_wr_parity`` is that plane's parity, and
 ``row_wr_count`` the number of its source rows written so far: 800 once the
 distributor has moved on to the next plane, and 0 while it has not yet begun
-the plane. Both switch to the new plane in the plane start cycle, together
-with ``coef_valid``. A lane therefore never loses a grant that it still needs
-while the distributor writes the first rows of the next plane.
+the plane. They switch to the next plane once every lane shows
+``coef_ready`` (every run of the plane issued), and at the latest in the plane
+start cycle, together with ``coef_valid``. A lane therefore never loses a
+grant that it still needs while the distributor writes the first rows of the
+next plane.
 
 ``row_ret_parity`` and ``row_ret_count`` of a lane refer either to the plane
 that the distributor's next row belongs to, or to the plane before it. The
@@ -344,7 +355,7 @@ these hold: it has a plane in progress, its credit count is above zero, and
 ``row_wr_parity`` equals the plane's parity with ``row_wr_count`` at least
 min(y + 27, 800). The credit count is 32 after reset, falls by one at each
 issue and rises by one for each ``run_credit`` pulse. A run appears on
-``run_valid`` 22 cycles after the cycle of its issue. The lane never stalls
+``run_valid`` 21 cycles after the cycle of its issue. The lane never stalls
 inside its pipeline.
 
 ``row_ret_count`` and ``row_ret_parity`` change when the last run of output
@@ -453,8 +464,9 @@ when its last word is written, and the readout then sends its 250 words in
 order on ``stripN_tdata`` with ``stripN_tlast`` on word 249 and
 ``stripN_tuser`` on word 0 of a plane's first strip. The writer starts a strip
 in an SRAM only when that SRAM has been read out, which the credit ensures. A
-strip pair refills only after its last strip has drained, so full rate needs
-each serializer to take a strip's 250 words within about 460 cycles.
+strip pair refills only after its last strip has drained. A strip fills in
+25 x 320 / W cycles (1,000 at W = 8), so full rate needs each serializer to
+take a strip's 250 words within that time less about 40 cycles of turnaround.
 
 6. Registers
 ============
@@ -470,7 +482,7 @@ gives ``apb_pslverr`` and reads 0.
    ======  ==============  ======  ======  ==============  ===================================================
    Offset  Name            Access  Side    Reset           Content
    ======  ==============  ======  ======  ==============  ===================================================
-   0x000   ID              RO      APB     0x5057_01_10    [31:16] 0x5057, [15:8] revision, [7:0] run width
+   0x000   ID              RO      APB     0x5057_01_08    [31:16] 0x5057, [15:8] revision, [7:0] run width
    0x004   CTRL            RW      APB     0               [0] enable, [1] fill value
    0x008   STATUS          RO      core    0               [0] plane in progress, [1] pose ready,
                                                            [2] source inside a plane, [3] staging loaded
@@ -496,41 +508,43 @@ boundary is waiting when every lane shows ``coef_ready``, the staged enable
 is 1 and no ready update is held. Let the last word be taken at clock edge
 t_a and let the last of the four quarters' first strip writes of the plane
 happen at edge t_w. ``LATENCY`` then holds t_w - t_a + 1, counting both
-edges, which is the count that the table below uses. The window is assumed to
+edges, which is the count that the table below uses. The design is built at
+W = 8, chosen by the rule of section 10. The window is assumed to
 hold the needed rows.
 
-.. table:: Latency at W = 16
+.. table:: Latency
 
-   ================================================  ======
-   Step                                              Cycles
-   ================================================  ======
-   pose input register and commit                    2
-   plane start, top launch and lane capture          2
-   run issue                                         1
-   first run's Nu, Nv and Dn                         1
-   reciprocal                                        8
-   products and differences                          6
-   forward-difference expansion                      2
-   window address and bank select                    1
-   SRAM read and read register                       2
-   gather                                            1
-   lane output register and top capture              2
-   word assembly (second run of the word)            1
-   strip SRAM write                                  1
-   total                                             30
-   reserve                                           2
-   ================================================  ======
+   ================================================  ======  ======
+   Step                                              W = 8   W = 16
+   ================================================  ======  ======
+   pose input register and commit                    2       2
+   plane start, top launch and lane capture          2       2
+   run issue                                         1       1
+   first run's Nu, Nv and Dn                         1       1
+   reciprocal                                        8       8
+   products and differences                          5       5
+   forward-difference expansion                      2       2
+   window address and bank select                    1       1
+   SRAM read and read register                       2       2
+   gather                                            1       1
+   lane output register and top capture              2       2
+   word assembly (later runs of the first word)      3       1
+   strip SRAM write                                  1       1
+   total                                             31      29
+   reserve                                           1       3
+   ================================================  ======  ======
 
-At W = 8 a strip word takes four runs, so word assembly takes 3 cycles and
-the total is 32 with no reserve. At W = 10 the first word also needs four
-runs, and the packer must place a run that straddles two words in the same
-cycle, which again gives 32. The lane pipeline, from the issue register to
-the output register, is 22 stages at every W.
+At W = 10 the first word also needs four runs, and the packer must place a
+run that straddles two words in the capture cycle, which gives 31. The lane
+pipeline, from the issue register to the output register, is 21 stages at
+every W.
 
-Throughput is one run per lane per cycle. The source supplies one 64-bit
-beat per cycle, which just matches W = 16, so the workload keeps the source
-valid. Between planes the gap is the time from the last run's issue to the
-next plane's first issue, about four cycles.
+Throughput is one run per lane per cycle. The source supplies up to one
+64-bit beat per cycle, which would just match W = 16. At W = 8 a row of
+source takes 20 of the 40 cycles that the lanes spend on an output row.
+
+Between planes the gap is the time from the last run's issue to the next
+plane's first issue, about four cycles.
 
 8. Floorplan
 ============

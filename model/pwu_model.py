@@ -28,7 +28,7 @@ STRIP_ROWS       = 25
 WORDS_PER_ROW    = 10
 QUARTER_WORDS    = ROWS * WORDS_PER_ROW
 RUN_WIDTHS       = (8, 10, 16)
-RUN_WIDTH        = 16
+RUN_WIDTH        = 8
 
 # Fraction bits of h0 to h7
 FRACTION_BITS    = (24, 24, 16, 24, 24, 16, 40, 40)
@@ -235,7 +235,7 @@ def run_terms(words, width=RUN_WIDTH, x0=None, y=None):
     # Reciprocal
     Dc, R = reciprocal(Dn)
 
-    # Products and differences
+    # Run start at full precision
     nu = saturate(Nu >> 16, 22)
     nv = saturate(Nv >> 16, 22)
     nu_product = nu * R
@@ -243,31 +243,36 @@ def run_terms(words, width=RUN_WIDTH, x0=None, y=None):
     u0 = nu_product >> 14
     v0 = nv_product >> 14
 
-    a_product = (h[0] >> 8) * R
-    b_product = (h[3] >> 8) * R
-    e_product = (h[6] >> 8) * R
-    a = a_product >> 22
-    b = b_product >> 22
-    e = e_product >> 22
+    # Differences from shortened operands
+    hx = saturate(h[0] >> 10, 18)
+    hy = saturate(h[3] >> 10, 18)
+    hd = h[6] >> 13
+    Rs = R >> 6
+    a_product = hx * Rs
+    b_product = hy * Rs
+    e_product = hd * Rs
+    a = a_product >> 16
+    b = b_product >> 16
+    e = e_product >> 17
 
-    u_product = (u0 >> 8) * e
-    v_product = (v0 >> 8) * e
-    du = a - (u_product >> 24)
-    dv = b - (v_product >> 24)
-    dut = saturate(du, 20)
-    dvt = saturate(dv, 20)
+    u_product = (u0 >> 12) * e
+    v_product = (v0 >> 12) * e
+    du = a - (u_product >> 16)
+    dv = b - (v_product >> 16)
+    dut = saturate(du, 18)
+    dvt = saturate(dv, 18)
 
-    mu_product = dut * e
-    mv_product = dvt * e
-    mu = mu_product >> 28
-    mv = mv_product >> 28
+    mu_product = (dut >> 4) * (e >> 5)
+    mv_product = (dvt >> 4) * (e >> 5)
+    mu = (mu_product + (1 << 15)) >> 16
+    mv = (mv_product + (1 << 15)) >> 16
     bounded(R, nu_product, nv_product, a_product, b_product, e_product,
             u_product, v_product, mu_product, mv_product)
 
     return dict(Nu=Nu, Nv=Nv, Dn=Dn, Dc=Dc, R=R, nu=nu, nv=nv, u0=u0, v0=v0,
-                a=a, b=b, e=e, du=du, dv=dv, dut=dut, dvt=dvt, mu=mu, mv=mv,
-                U0=u0 * 16, DU=dut * 16 - mu, DDU=-2 * mu,
-                V0=v0 * 16, DV=dvt * 16 - mv, DDV=-2 * mv)
+                hx=hx, hy=hy, hd=hd, Rs=Rs, a=a, b=b, e=e, du=du, dv=dv,
+                dut=dut, dvt=dvt, mu=mu, mv=mv,
+                DU=4 * dut - 2 * mu, DDU=-4 * mu, DV=4 * dvt - 2 * mv, DDV=-4 * mv)
 
 
 def expand(start, step, second, width):
@@ -299,10 +304,10 @@ class Samples:
 
 def sample(words, width=RUN_WIDTH):
     terms = run_terms(words, width)
-    pu = expand(terms["U0"], terms["DU"], terms["DDU"], width)
-    pv = expand(terms["V0"], terms["DV"], terms["DDV"], width)
-    column = (pu + (1 << 19)) >> 20
-    row = (pv + (1 << 19)) >> 20
+    pu = expand(terms["u0"], terms["DU"], terms["DDU"], width)
+    pv = expand(terms["v0"], terms["DV"], terms["DDV"], width)
+    column = (pu + (1 << 15)) >> 16
+    row = (pv + (1 << 15)) >> 16
 
     quarter = np.arange(QUARTERS, dtype=np.int64)[:, None, None, None]
     output_row = np.arange(ROWS, dtype=np.int64)[None, :, None, None]

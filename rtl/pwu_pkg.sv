@@ -5,8 +5,14 @@
 package pwu_pkg;
 
   // Run width: legal values 8, 10 and 16
-  localparam int RUN_WIDTH        = 16;
+  localparam int RUN_WIDTH        = 8;
   localparam int RUNS_PER_ROW     = 320 / RUN_WIDTH;
+  localparam int RUN_INDEX_BITS   = $clog2(RUNS_PER_ROW);
+
+  // Sample offset (col_k - (u0 >> 16)) in bits, signed, from the widths of
+  // dut (18 bits), mu (at most 2^10 in magnitude) and the rounding term
+  localparam int SAMPLE_OFFSET_BITS = $clog2(((2**16 + 2**15 + 4 * (RUN_WIDTH - 1) * 2**17
+                                              + 2 * (RUN_WIDTH - 1)**2 * 2**10) >> 16) + 1) + 1;
 
   // Image and window
   localparam int IMAGE_COLUMNS    = 1280;

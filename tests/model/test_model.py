@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -25,7 +26,14 @@ ENVELOPE_POSES = [
     dict(scale=(0.8, 0.97), shift=(-20.0, 0.0)),
     dict(scale=(1.08, 0.98), angle=0.7, perspective=(1e-5, -1e-5), shift=(12.3, -4.7)),
     dict(perspective=(-2e-5, 1.5e-5), angle=-0.4, shift=(-7.25, 3.5)),
+    dict(shift=(-40.44, -15.17), angle=0.291, scale=(0.986, 0.996), perspective=(-7.22e-5, -1.187e-4),
+         shear=(0.03, -0.0024)),
+    dict(shift=(20.09, -11.2), angle=1.652, scale=(1.03, 0.968), perspective=(-2.66e-5, -1.067e-4),
+         shear=(0.067, -0.0225)),
 ]
+
+# Worst position error allowed over the envelope, in pixels
+POSITION_TOLERANCE = 0.01
 
 
 @pytest.fixture(scope="module")
@@ -111,6 +119,12 @@ def test_strip_word_packing():
 # Identity
 # ----------------------------------------------------------------------------
 
+def test_default_width_is_package_width():
+    text = (Path(__file__).resolve().parents[2] / "rtl" / "pwu_pkg.sv").read_text()
+    match = re.search(r"RUN_WIDTH\s*=\s*(\d+)\s*;", text)
+    assert match and int(match.group(1)) == model.RUN_WIDTH
+
+
 @pytest.mark.parametrize("width", model.RUN_WIDTHS)
 def test_identity_gives_source(pixels, width):
     result = model.warp_pixels(model.identity_words(), pixels, fill=1, width=width)
@@ -160,7 +174,11 @@ def test_reciprocal_sweep_against_division():
 def random_words(generator, count):
     extremes = [[0x7FFFFFFF] * 8, [0x80000000] * 8,
                 [0x7FFFFFFF, 0x7FFFFFFF, 0x7FFFFFFF, 0x80000000, 0x80000000, 0x80000000,
-                 0x80000000, 0x80000000]]
+                 0x80000000, 0x80000000],
+                [0x7FFFFFFF, 0x80000000, 0x80000000, 0x7FFFFFFF, 0x80000000, 0x80000000,
+                 0x7FFFFFFF, 0x80000000],
+                [0x80000000, 0x7FFFFFFF, 0x7FFFFFFF, 0x80000000, 0x7FFFFFFF, 0x7FFFFFFF,
+                 0x7FFFFFFF, 0x80000000]]
     return extremes + [[generator.getrandbits(32) for _ in range(8)] for _ in range(count)]
 
 
@@ -171,23 +189,49 @@ def test_recurrence_equals_closed_form(width):
     k = np.arange(width, dtype=np.int64)
     for words in words_list:
         terms = model.run_terms(words, width)
-        for start, step, second in (("U0", "DU", "DDU"), ("V0", "DV", "DDV")):
+        for start, step, second in (("u0", "DU", "DDU"), ("v0", "DV", "DDV")):
             positions = model.expand(terms[start], terms[step], terms[second], width)
             closed = (terms[start][..., None] + k * terms[step][..., None]
                       + (k * (k - 1) // 2) * terms[second][..., None])
             assert np.array_equal(positions, closed)
 
 
-def test_intermediate_widths_hold_every_value():
-    generator = random.Random(47)
-    signed_widths = dict(Nu=44, Nv=44, Dn=45, u0=31, v0=31, a=26, b=26, du=26, dv=26,
-                         e=26, mu=17, mv=17, U0=36, V0=36, DU=25, DV=25, DDU=18, DDV=18)
+# Signed widths as specified, and as reached by the extreme words
+SPECIFIED_WIDTHS = dict(Nu=44, Nv=44, Dn=44, u0=31, v0=31, hx=18, hy=18, hd=19, a=19, b=19,
+                        e=19, du=22, dv=22, mu=12, mv=12, DU=21, DV=21, DDU=14, DDV=14)
+REACHED_WIDTHS = dict(Nu=44, Nv=44, Dn=44, u0=31, v0=31, hx=18, hy=18, hd=19, a=19, b=19,
+                      e=19, du=22, dv=22, mu=12, mv=12, DU=21, DV=21, DDU=14, DDV=14)
+
+
+def signed_width(low, high):
+    bits = 1
+    while low < -(1 << (bits - 1)) or high > (1 << (bits - 1)) - 1:
+        bits += 1
+    return bits
+
+
+@pytest.mark.parametrize("width", model.RUN_WIDTHS)
+def test_intermediate_widths_hold_every_value(width, capsys):
+    generator = random.Random(47 + width)
+    low = dict.fromkeys(SPECIFIED_WIDTHS, 0)
+    high = dict.fromkeys(SPECIFIED_WIDTHS, 0)
+    r_low, r_high, rs_low, rs_high = 1 << 30, 0, 1 << 30, 0
     for words in random_words(generator, 200):
-        terms = model.run_terms(words, 16)
-        for name, bits in signed_widths.items():
-            value = terms[name]
-            assert value.min() >= -(1 << (bits - 1)) and value.max() < (1 << (bits - 1)), name
-        assert terms["R"].min() >= 0 and terms["R"].max() < (1 << 24)
+        terms = model.run_terms(words, width)
+        for name in SPECIFIED_WIDTHS:
+            low[name] = min(low[name], int(np.min(terms[name])))
+            high[name] = max(high[name], int(np.max(terms[name])))
+        r_low, r_high = min(r_low, int(terms["R"].min())), max(r_high, int(terms["R"].max()))
+        rs_low, rs_high = min(rs_low, int(terms["Rs"].min())), max(rs_high, int(terms["Rs"].max()))
+
+    reached = {name: signed_width(low[name], high[name]) for name in SPECIFIED_WIDTHS}
+    with capsys.disabled():
+        print(f"\nW = {width}: " + " ".join(f"{name} {low[name]}..{high[name]} ({reached[name]} of "
+                                           f"{SPECIFIED_WIDTHS[name]} bits)" for name in SPECIFIED_WIDTHS))
+    assert all(reached[name] <= SPECIFIED_WIDTHS[name] for name in SPECIFIED_WIDTHS), reached
+    assert reached == REACHED_WIDTHS
+    assert (r_low, r_high) == (1 << 21, 1 << 23)
+    assert (rs_low, rs_high) == (1 << 15, 1 << 17)
 
 
 def scalar_run(words, quarter, y, j, width):
@@ -205,20 +249,21 @@ def scalar_run(words, quarter, y, j, width):
     R = 2 ** 44 // Dc
     u0 = (sat(Nu >> 16, 22) * R) >> 14
     v0 = (sat(Nv >> 16, 22) * R) >> 14
-    a = ((h[0] >> 8) * R) >> 22
-    b = ((h[3] >> 8) * R) >> 22
-    e = ((h[6] >> 8) * R) >> 22
-    dut = sat(a - (((u0 >> 8) * e) >> 24), 20)
-    dvt = sat(b - (((v0 >> 8) * e) >> 24), 20)
-    mu = (dut * e) >> 28
-    mv = (dvt * e) >> 28
-    pu, du, ddu = u0 * 2 ** 4, dut * 2 ** 4 - mu, -2 * mu
-    pv, dv, ddv = v0 * 2 ** 4, dvt * 2 ** 4 - mv, -2 * mv
+    Rs = R >> 6
+    a = (sat(h[0] >> 10, 18) * Rs) >> 16
+    b = (sat(h[3] >> 10, 18) * Rs) >> 16
+    e = ((h[6] >> 13) * Rs) >> 17
+    dut = sat(a - (((u0 >> 12) * e) >> 16), 18)
+    dvt = sat(b - (((v0 >> 12) * e) >> 16), 18)
+    mu = ((dut >> 4) * (e >> 5) + 2 ** 15) >> 16
+    mv = ((dvt >> 4) * (e >> 5) + 2 ** 15) >> 16
+    pu, du, ddu = u0, 4 * dut - 2 * mu, -4 * mu
+    pv, dv, ddv = v0, 4 * dvt - 2 * mv, -4 * mv
 
     columns, rows = [], []
     for _ in range(width):
-        columns.append((pu + 2 ** 19) >> 20)
-        rows.append((pv + 2 ** 19) >> 20)
+        columns.append((pu + 2 ** 15) >> 16)
+        rows.append((pv + 2 ** 15) >> 16)
         pu, du = pu + du, du + ddu
         pv, dv = pv + dv, dv + ddv
 
@@ -264,36 +309,40 @@ def test_model_matches_scalar_transcription(width):
 # Against the floating-point homography
 # ----------------------------------------------------------------------------
 
-def test_envelope_poses_against_float(capsys):
+@pytest.mark.parametrize("width", model.RUN_WIDTHS)
+def test_envelope_poses_against_float(width, capsys):
     worst = 0.0
     different = 0
     total = 0
-    fractions = []
+    by_pose = []
     x = pixel_x().astype(float)
     y = np.arange(model.ROWS, dtype=float)[None, :, None]
     for pose in ENVELOPE_POSES:
         words = model.pose_words(**pose)
         h = model.coefficient_values(words)
-        samples = model.sample(words)
+        samples = model.sample(words, width)
         denominator = h[6] * x + h[7] * y + 1
         u = (h[0] * x + h[1] * y + h[2]) / denominator
         v = (h[3] * x + h[4] * y + h[5]) / denominator
-        error = max(np.abs(samples.pu / 2.0 ** 20 - u).max(), np.abs(samples.pv / 2.0 ** 20 - v).max())
+        error_u = samples.pu / 2.0 ** 16 - u
+        error_v = samples.pv / 2.0 ** 16 - v
+        error = max(np.abs(error_u).max(), np.abs(error_v).max())
         worst = max(worst, error)
 
         # A sample may round differently only where the float position is within the error of a half
         for position, rounded in ((u, samples.column), (v, samples.row)):
             other = np.floor(position + 0.5) != rounded
-            assert np.all(np.abs(position[other] - np.floor(position[other]) - 0.5) <= 1 / 128)
+            assert np.all(np.abs(position[other] - np.floor(position[other]) - 0.5) <= error)
         same = (np.floor(u + 0.5) == samples.column) & (np.floor(v + 0.5) == samples.row)
         different += int(np.count_nonzero(~same))
         total += same.size
-        fractions.append(100.0 * np.count_nonzero(~same) / same.size)
+        by_pose.append(f"{error:.5f}/{100.0 * np.count_nonzero(~same) / same.size:.3f}/"
+                       f"{min(error_u.mean(), error_v.mean()):+.5f}")
     with capsys.disabled():
-        print(f"\nworst position error {worst:.5f} px, {100.0 * different / total:.3f}% of "
+        print(f"\nW = {width}: worst position error {worst:.5f} px, {100.0 * different / total:.3f}% of "
               f"{total} samples round to another pixel than the float result")
-        print("by pose (%): " + " ".join(f"{fraction:.3f}" for fraction in fractions))
-    assert worst < 1 / 128
+        print("by pose (worst px / differing % / most negative mean px): " + " ".join(by_pose))
+    assert worst < POSITION_TOLERANCE
     assert different / total < 0.02
 
 
@@ -307,6 +356,18 @@ def test_envelope_runs_fit_one_read():
             assert (rows.max(axis=-1) - rows.min(axis=-1)).max() <= 1
             assert (columns.max(axis=-1) - columns.min(axis=-1)).max() <= 19
             assert model.clamp_counts(samples.rule) == [0, 0, 0, 0]
+
+
+def test_rounded_mv_keeps_a_flat_run_flat():
+    # Tiny dv against positive e: a floored mv would be -1 and DDV = 4 would bend
+    # the run across a half row, so mu and mv are rounded
+    words = model.pose_words(shift=(39.42, -0.49), angle=0.049, scale=(0.912, 0.998),
+                             perspective=(2.44e-6, 7.93e-6))
+    samples = model.sample(words, 8)
+    terms = samples.terms
+    assert int(terms["dvt"][1, 794, 34]) == -4 and int(terms["e"][1, 794, 34]) > 0
+    assert int(terms["mv"][1, 794, 34]) == 0 and int(terms["DDV"][1, 794, 34]) == 0
+    assert model.clamp_counts(samples.rule) == [0, 0, 0, 0]
 
 
 # ----------------------------------------------------------------------------
@@ -345,22 +406,28 @@ def test_rule_3_rows(pixels):
     assert np.all(model.unpack_quarters(result.quarters) == 1)
 
 
-def test_rule_4_rows(pixels):
-    # v = y + (x - 640) / 4, exact in every format, so run x0 = 640 spans five rows
+@pytest.mark.parametrize("width", model.RUN_WIDTHS)
+def test_rule_4_rows(pixels, width):
+    # v = y + (x - 640) / 4, exact in every format, so run x0 = 640 spans up to five rows
     words = model.matrix_words(np.array([[1.0, 0.0, 0.0], [0.25, 1.0, -160.0], [0.0, 0.0, 1.0]]))
-    result = model.warp_pixels(words, pixels, fill=0)
-    rule = result.samples.rule[2, 100:700, 0:16]
-    offsets = result.samples.row[2, 100:700, 0:16] - np.arange(100, 700)[:, None]
-    assert np.array_equal(offsets[0], [0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3, 4, 4])
-    assert np.all(rule == [5] * 6 + [4] * 10)
-    assert result.clamps[2] >= 600 * 10
+    result = model.warp_pixels(words, pixels, fill=0, width=width)
+    rule = result.samples.rule[2, 100:700, :width]
+    offsets = result.samples.row[2, 100:700, :width] - np.arange(100, 700)[:, None]
+    assert np.array_equal(offsets[0], (np.arange(width) + 2) // 4)
+    assert np.all(rule == [5] * 6 + [4] * (width - 6))
+    assert result.clamps[2] >= 600 * (width - 6)
+    assert np.array_equal(model.unpack_quarters(result.quarters), expected_bits(pixels, result.samples, 0))
 
 
-def test_rule_4_columns(pixels):
-    # u = 4 (x - 704) + 720, so run x0 = 704 reads window columns 176 to 236
-    words = model.matrix_words(np.array([[4.0, 0.0, -2096.0], [0.0, 1.0, 0.0], [0.0, 0.0, 1.0]]))
-    result = model.warp_pixels(words, pixels, fill=0)
-    rule = result.samples.rule[2, :, 64:80]
-    assert np.array_equal(result.samples.column[2, 0, 64:80], 720 + 4 * np.arange(16))
-    assert np.all(rule == [5] * 12 + [4] * 4)
+@pytest.mark.parametrize("width, slope, inside", [(8, 7, 7), (10, 7, 7), (16, 4, 12)])
+def test_rule_4_columns(pixels, width, slope, inside):
+    # u = slope (x - 720) + 720, so run x0 = 720 of lane 2 starts at window column 176 and
+    # its read covers window columns 160 to 223
+    words = model.matrix_words(np.array([[float(slope), 0.0, 720.0 * (1 - slope)],
+                                         [0.0, 1.0, 0.0], [0.0, 0.0, 1.0]]))
+    result = model.warp_pixels(words, pixels, fill=0, width=width)
+    run = slice(80, 80 + width)
+    rule = result.samples.rule[2, :, run]
+    assert np.array_equal(result.samples.column[2, 0, run], 720 + slope * np.arange(width))
+    assert np.all(rule == [5] * inside + [4] * (width - inside))
     assert np.array_equal(model.unpack_quarters(result.quarters), expected_bits(pixels, result.samples, 0))
