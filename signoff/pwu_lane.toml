@@ -1,0 +1,115 @@
+# ------------------------------------------------------------------
+# pwu_lane.toml    warp lane sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/pwu_lane.limits.toml"
+design  = "designs/pwu_lane.json"
+
+[files]
+synth = "build/synth/pwu_lane/synth.v"
+def   = "build/lane/final.def"
+gds   = "build/lane/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pwu_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pwu_lane.shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# Window SRAMs
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Port budgets from constraints/lane_budgets.rst, in both modes
+# ------------------------------------------------------------------
+
+# A top repeater drives each pin; each output drives 130 um of top wire
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 30
+
+# Core reset release from the top synchronizer
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 2.4]
+
+# Plane start, coefficients and plane ready
+[[timing.port]]
+name      = "coef_*"
+input_ns  = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+# Plane configuration
+[[timing.port]]
+name     = "cfg_*"
+input_ns = [0.0, 1.8]
+
+# Lane position, tied at the top
+[[timing.port]]
+name     = "lane_index"
+input_ns = [0.0, 1.8]
+
+# Window writes
+[[timing.port]]
+name     = "win_*"
+input_ns = [0.0, 1.8]
+
+# Written and retired row counts
+[[timing.port]]
+name      = "row_*"
+input_ns  = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+# Status counters
+[[timing.port]]
+name      = "stat_*"
+output_ns = [0.0, 1.8]
+
+# Output runs and run credit, east edge
+[[timing.port]]
+name      = "run_*"
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Scan chains: the top's scan budget of the mode plus its wire
+[[timing.port]]
+name     = "scan_in"
+modes    = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name     = "scan_in"
+modes    = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+
+# ------------------------------------------------------------------
+# Logic
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after placement"

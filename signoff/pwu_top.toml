@@ -1,0 +1,152 @@
+# ------------------------------------------------------------------
+# pwu_top.toml    top-level sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/pwu_top.limits.toml"
+design  = "design.json"
+
+# Four hardened lanes and 24 SRAMs take longer than the defaults
+patience = 2
+
+[files]
+synth = "build/synth/pwu_top/synth.v"
+def   = "build/top/final.def"
+gds   = "build/top/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pwu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pwu_top.shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# Strip SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Window SRAMs, inside each lane
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Hardened warp lane, four instances
+[[macro]]
+name = "pwu_lane"
+lef  = "build/lane/pwu_lane.lef"
+gds  = "build/lane/pwu_lane.gds"
+lib  = { slow = "build/lane/pwu_lane_slow.lib", typical = "build/lane/pwu_lane_typ.lib", fast = "build/lane/pwu_lane_fast.lib" }
+
+# ------------------------------------------------------------------
+# Port budgets beside the locked ones
+# ------------------------------------------------------------------
+
+# The functional ports keep their budgets in shift mode too
+[[timing.port]]
+name      = "src_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name      = "pose_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name      = "strip*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# Scan pins: a nominal budget in func, a fifth of the 40 ns period for
+# the tester in shift
+[[timing.port]]
+name     = "scan_in"
+modes    = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name     = "scan_in"
+modes    = ["shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["shift"]
+output_ns = [0.0, 8.0]
+
+# ------------------------------------------------------------------
+# Logic
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after placement"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each raw reset clears only its two-stage synchronizer, which releases on the second edge of its clock"
+
+# Core-in-reset flag
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.sync"]
+modes  = ["func"]
+reason = "the core reset clears the pclk synchronizer of the core-in-reset flag, which releases two pclk edges after the core"
+
+# Configuration and read handshakes
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.cfg_request", "u_apb_regs.cfg_ack", "u_apb_regs.read_request", "u_apb_regs.read_ack"]
+modes  = ["func"]
+reason = "four-phase request and acknowledge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.cfg_data"]
+modes  = ["func"]
+reason = "configuration held in pclk while cfg_request is high, loaded in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.read_select"]
+modes  = ["func"]
+reason = "register select held in pclk while read_request is high, used in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.read_hold"]
+modes  = ["func"]
+reason = "read data held in clk while read_ack is high, taken in pclk on the synchronized acknowledge"
+
+# Scan shift
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn", "u_apb_regs.cfg_request", "u_apb_regs.cfg_ack", "u_apb_regs.read_request", "u_apb_regs.read_ack", "u_apb_regs.cfg_data", "u_apb_regs.read_select", "u_apb_regs.read_hold"]
+modes  = ["shift"]
+reason = "in scan shift scan_mode holds both synchronized resets inactive and every second synchronizer stage takes scan data, so no value that crosses is used"
