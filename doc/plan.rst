@@ -520,10 +520,11 @@ hold the needed rows.
    pose input register and commit                    2       2
    plane start, top launch and lane capture          2       2
    run issue                                         1       1
-   first run's Nu, Nv and Dn                         1       1
+   first run's Dn                                    1       1
    reciprocal                                        8       8
-   products and differences                          5       5
-   forward-difference expansion                      2       2
+   first run's Nu and Nv, beside the reciprocal      3       3
+   products and differences                          3       3
+   forward-difference offsets                        1       1
    window address and bank select                    1       1
    SRAM read and read register                       2       2
    gather                                            1       1

@@ -15,8 +15,7 @@ module pwu_gather
   // Selects
   input  logic                      sel_valid,
   input  logic                      sel_parity,
-  input  logic [9:0]                sel_row,
-  input  logic [4:0]                sel_run,
+  input  logic                      sel_first,
   input  logic [RUN_WIDTH-1:0][6:0] sel_index,
   input  logic [RUN_WIDTH-1:0]      sel_fill,
   input  logic [1:0]                bank_fill,
@@ -44,7 +43,7 @@ module pwu_gather
       gat_first <= 1'b0;
     end else begin
       gat_valid <= sel_valid;
-      gat_first <= sel_valid && (sel_row == 10'd0) && (sel_run == 5'd0);
+      gat_first <= sel_valid && sel_first;
     end
   end
 

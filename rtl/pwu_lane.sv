@@ -49,75 +49,69 @@ module pwu_lane
   // Internal signals
   // --------------------------------------------------------------------------
 
-  logic                              pipe_clk;
-  logic                              pipe_enable;
+  localparam int OFFSET = SAMPLE_OFFSET_BITS;
 
-  logic                              issue_valid;
-  logic                              issue_parity;
-  logic [9:0]                        issue_row;
-  logic [4:0]                        issue_run;
-  logic [255:0]                      bank0_coef;
-  logic [255:0]                      bank1_coef;
-  logic [1:0][5:0]                   bank_slot_base;
-  logic [1:0]                        bank_fill;
+  logic                               pipe_clk;
+  logic                               pipe_enable;
 
-  logic                              diff_valid;
-  logic                              diff_parity;
-  logic [9:0]                        diff_row;
-  logic [4:0]                        diff_run;
-  logic signed [35:0]                diff_u0;
-  logic signed [24:0]                diff_du;
-  logic signed [17:0]                diff_ddu;
-  logic signed [35:0]                diff_v0;
-  logic signed [24:0]                diff_dv;
-  logic signed [17:0]                diff_ddv;
+  logic                               issue_valid;
+  logic                               issue_parity;
+  logic                               issue_first;
+  logic                               issue_row_first;
+  logic [1:0][6:0][31:0]              bank_coef;
+  logic [31:0]                        issue_h7;
+  logic [1:0][5:0]                    bank_slot_base;
+  logic [1:0]                         bank_fill;
 
-  logic                              exp_valid;
-  logic                              exp_parity;
-  logic [9:0]                        exp_row;
-  logic [4:0]                        exp_run;
-  logic [RUN_WIDTH-1:0][15:0]        exp_col;
-  logic [RUN_WIDTH-1:0][15:0]        exp_srow;
+  logic                               diff_valid;
+  logic                               diff_parity;
+  logic                               diff_first;
+  logic signed [30:0]                 diff_u0;
+  logic signed [30:0]                 diff_v0;
+  logic signed [17:0]                 diff_du;
+  logic signed [17:0]                 diff_dv;
+  logic signed [11:0]                 diff_mu;
+  logic signed [11:0]                 diff_mv;
 
-  logic [3:0]                        rd_enable;
-  logic [3:0][7:0]                   rd_address;
-  logic [127:0]                      rd_data;
-  logic                              sel_valid;
-  logic                              sel_parity;
-  logic [9:0]                        sel_row;
-  logic [4:0]                        sel_run;
-  logic [RUN_WIDTH-1:0][6:0]         sel_index;
-  logic [RUN_WIDTH-1:0]              sel_fill;
-  logic                              clamp_valid;
-  logic [4:0]                        clamp_add;
-  logic                              retire_valid;
-  logic                              retire_parity;
-  logic [9:0]                        retire_row;
+  logic                               exp_valid;
+  logic                               exp_parity;
+  logic                               exp_first;
+  logic [9:0]                         exp_row;
+  logic                               exp_row_last;
+  logic signed [14:0]                 exp_col_base;
+  logic signed [14:0]                 exp_row_base;
+  logic [RUN_WIDTH-1:0][OFFSET-1:0]   exp_col_offset;
+  logic [RUN_WIDTH-1:0][OFFSET-1:0]   exp_row_offset;
 
-  logic                              gat_valid;
-  logic                              gat_first;
-  logic [RUN_WIDTH-1:0]              gat_data;
-  logic                              credit_east;
+  logic [3:0]                         rd_enable;
+  logic [3:0][7:0]                    rd_address;
+  logic [127:0]                       rd_data;
+  logic                               sel_valid;
+  logic                               sel_parity;
+  logic                               sel_first;
+  logic [RUN_WIDTH-1:0][6:0]          sel_index;
+  logic [RUN_WIDTH-1:0]               sel_fill;
+  logic                               clamp_valid;
+  logic [RUN_WIDTH-1:0]               clamp_flags;
+  logic                               retire_valid;
+  logic                               retire_parity;
+  logic                               retire_first_row;
+
+  logic                               gat_valid;
+  logic                               gat_first;
+  logic [RUN_WIDTH-1:0]               gat_data;
+  logic                               credit_east;
 
   // --------------------------------------------------------------------------
-  // Row count delay
+  // Lane position
   // --------------------------------------------------------------------------
 
-  // A window beat passes two registers (capture and write) before the SRAM
-  // takes it. The written-row count passes two as well, so that a row is
-  // never issued ahead of its last write. Keep this path at least as long
-  // as the window write path.
-  logic [1:0][9:0] row_wr_stage_count;
-  logic [1:0]      row_wr_stage_parity;
+  // The tie-off is timed as a plane input, so it is registered once to keep
+  // its budget off the lane-origin arithmetic. It is static after power-up.
+  logic [1:0] lane_position;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row_wr_stage_count  <= '0;
-      row_wr_stage_parity <= '0;
-    end else begin
-      row_wr_stage_count  <= {row_wr_stage_count[0], row_wr_count};
-      row_wr_stage_parity <= {row_wr_stage_parity[0], row_wr_parity};
-    end
+  always_ff @(posedge clk) begin
+    lane_position <= lane_index;
   end
 
   // --------------------------------------------------------------------------
@@ -139,31 +133,31 @@ module pwu_lane
   // --------------------------------------------------------------------------
 
   pwu_lane_ctrl u_ctrl (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .coef_valid     (coef_valid),
-    .coef_parity    (coef_parity),
-    .coef_slot_base (coef_slot_base),
-    .coef_data      (coef_data),
-    .cfg_fill       (cfg_fill),
-    .coef_ready     (coef_ready),
-    .row_wr_count   (row_wr_stage_count[1]),
-    .row_wr_parity  (row_wr_stage_parity[1]),
-    .credit_return  (credit_return),
-    .retire_valid   (retire_valid),
-    .retire_parity  (retire_parity),
-    .retire_row     (retire_row),
-    .issue_valid    (issue_valid),
-    .issue_parity   (issue_parity),
-    .issue_row      (issue_row),
-    .issue_run      (issue_run),
-    .bank0_coef     (bank0_coef),
-    .bank1_coef     (bank1_coef),
-    .bank_slot_base (bank_slot_base),
-    .bank_fill      (bank_fill),
-    .row_ret_count  (row_ret_count),
-    .row_ret_parity (row_ret_parity),
-    .pipe_enable    (pipe_enable)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .coef_valid       (coef_valid),
+    .coef_parity      (coef_parity),
+    .coef_slot_base   (coef_slot_base),
+    .coef_data        (coef_data),
+    .cfg_fill         (cfg_fill),
+    .coef_ready       (coef_ready),
+    .row_wr_count     (row_wr_count),
+    .row_wr_parity    (row_wr_parity),
+    .credit_return    (credit_return),
+    .retire_valid     (retire_valid),
+    .retire_parity    (retire_parity),
+    .retire_first_row (retire_first_row),
+    .issue_valid      (issue_valid),
+    .issue_parity     (issue_parity),
+    .issue_first      (issue_first),
+    .issue_row_first  (issue_row_first),
+    .bank_coef        (bank_coef),
+    .issue_h7         (issue_h7),
+    .bank_slot_base   (bank_slot_base),
+    .bank_fill        (bank_fill),
+    .row_ret_count    (row_ret_count),
+    .row_ret_parity   (row_ret_parity),
+    .pipe_enable      (pipe_enable)
   );
 
   // --------------------------------------------------------------------------
@@ -182,48 +176,49 @@ module pwu_lane
   // --------------------------------------------------------------------------
 
   pwu_hom_eval u_hom_eval (
-    .clk          (clk),
-    .pipe_clk     (pipe_clk),
-    .rst_n        (rst_n),
-    .lane_index   (lane_index),
-    .issue_valid  (issue_valid),
-    .issue_parity (issue_parity),
-    .issue_row    (issue_row),
-    .issue_run    (issue_run),
-    .bank0_coef   (bank0_coef),
-    .bank1_coef   (bank1_coef),
-    .diff_valid   (diff_valid),
-    .diff_parity  (diff_parity),
-    .diff_row     (diff_row),
-    .diff_run     (diff_run),
-    .diff_u0      (diff_u0),
-    .diff_du      (diff_du),
-    .diff_ddu     (diff_ddu),
-    .diff_v0      (diff_v0),
-    .diff_dv      (diff_dv),
-    .diff_ddv     (diff_ddv)
+    .clk             (clk),
+    .pipe_clk        (pipe_clk),
+    .rst_n           (rst_n),
+    .lane_index      (lane_position),
+    .issue_valid     (issue_valid),
+    .issue_parity    (issue_parity),
+    .issue_first     (issue_first),
+    .issue_row_first (issue_row_first),
+    .bank_coef       (bank_coef),
+    .issue_h7        (issue_h7),
+    .diff_valid      (diff_valid),
+    .diff_parity     (diff_parity),
+    .diff_first      (diff_first),
+    .diff_u0         (diff_u0),
+    .diff_v0         (diff_v0),
+    .diff_du         (diff_du),
+    .diff_dv         (diff_dv),
+    .diff_mu         (diff_mu),
+    .diff_mv         (diff_mv)
   );
 
   pwu_run_expand u_run_expand (
-    .clk         (clk),
-    .pipe_clk    (pipe_clk),
-    .rst_n       (rst_n),
-    .diff_valid  (diff_valid),
-    .diff_parity (diff_parity),
-    .diff_row    (diff_row),
-    .diff_run    (diff_run),
-    .diff_u0     (diff_u0),
-    .diff_du     (diff_du),
-    .diff_ddu    (diff_ddu),
-    .diff_v0     (diff_v0),
-    .diff_dv     (diff_dv),
-    .diff_ddv    (diff_ddv),
-    .exp_valid   (exp_valid),
-    .exp_parity  (exp_parity),
-    .exp_row     (exp_row),
-    .exp_run     (exp_run),
-    .exp_col     (exp_col),
-    .exp_srow    (exp_srow)
+    .clk            (clk),
+    .pipe_clk       (pipe_clk),
+    .rst_n          (rst_n),
+    .diff_valid     (diff_valid),
+    .diff_parity    (diff_parity),
+    .diff_first     (diff_first),
+    .diff_u0        (diff_u0),
+    .diff_v0        (diff_v0),
+    .diff_du        (diff_du),
+    .diff_dv        (diff_dv),
+    .diff_mu        (diff_mu),
+    .diff_mv        (diff_mv),
+    .exp_valid      (exp_valid),
+    .exp_parity     (exp_parity),
+    .exp_first      (exp_first),
+    .exp_row        (exp_row),
+    .exp_row_last   (exp_row_last),
+    .exp_col_base   (exp_col_base),
+    .exp_row_base   (exp_row_base),
+    .exp_col_offset (exp_col_offset),
+    .exp_row_offset (exp_row_offset)
   );
 
   // --------------------------------------------------------------------------
@@ -231,37 +226,39 @@ module pwu_lane
   // --------------------------------------------------------------------------
 
   pwu_win_addr u_win_addr (
-    .clk            (clk),
-    .pipe_clk       (pipe_clk),
-    .rst_n          (rst_n),
-    .lane_index     (lane_index),
-    .exp_valid      (exp_valid),
-    .exp_parity     (exp_parity),
-    .exp_row        (exp_row),
-    .exp_run        (exp_run),
-    .exp_col        (exp_col),
-    .exp_srow       (exp_srow),
-    .bank_slot_base (bank_slot_base),
-    .rd_enable      (rd_enable),
-    .rd_address     (rd_address),
-    .sel_valid      (sel_valid),
-    .sel_parity     (sel_parity),
-    .sel_row        (sel_row),
-    .sel_run        (sel_run),
-    .sel_index      (sel_index),
-    .sel_fill       (sel_fill),
-    .clamp_valid    (clamp_valid),
-    .clamp_add      (clamp_add),
-    .retire_valid   (retire_valid),
-    .retire_parity  (retire_parity),
-    .retire_row     (retire_row)
+    .clk              (clk),
+    .pipe_clk         (pipe_clk),
+    .rst_n            (rst_n),
+    .lane_index       (lane_position),
+    .exp_valid        (exp_valid),
+    .exp_parity       (exp_parity),
+    .exp_first        (exp_first),
+    .exp_row          (exp_row),
+    .exp_row_last     (exp_row_last),
+    .exp_col_base     (exp_col_base),
+    .exp_row_base     (exp_row_base),
+    .exp_col_offset   (exp_col_offset),
+    .exp_row_offset   (exp_row_offset),
+    .bank_slot_base   (bank_slot_base),
+    .rd_enable        (rd_enable),
+    .rd_address       (rd_address),
+    .sel_valid        (sel_valid),
+    .sel_parity       (sel_parity),
+    .sel_first        (sel_first),
+    .sel_index        (sel_index),
+    .sel_fill         (sel_fill),
+    .clamp_valid      (clamp_valid),
+    .clamp_flags      (clamp_flags),
+    .retire_valid     (retire_valid),
+    .retire_parity    (retire_parity),
+    .retire_first_row (retire_first_row)
   );
 
   pwu_win_mem u_win_mem (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .lane_index (lane_index),
+    .lane_index (lane_position),
     .win_valid  (win_valid),
     .win_slot   (win_slot),
     .win_beat   (win_beat),
@@ -278,8 +275,7 @@ module pwu_lane
     .rd_data    (rd_data),
     .sel_valid  (sel_valid),
     .sel_parity (sel_parity),
-    .sel_row    (sel_row),
-    .sel_run    (sel_run),
+    .sel_first  (sel_first),
     .sel_index  (sel_index),
     .sel_fill   (sel_fill),
     .bank_fill  (bank_fill),
@@ -309,20 +305,25 @@ module pwu_lane
   // Clamp counter
   // --------------------------------------------------------------------------
 
+  logic [4:0]  clamp_add;
   logic [15:0] clamp_count;
-  logic [15:0] clamp_stage;
+
+  always_comb begin
+    clamp_add = '0;
+    for (int k = 0; k < RUN_WIDTH; k++) begin
+      clamp_add = clamp_add + 5'(clamp_flags[k]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clamp_count      <= '0;
-      clamp_stage      <= '0;
       stat_clamp_count <= '0;
     end else begin
       if (clamp_valid) begin
         clamp_count <= clamp_count + 16'(clamp_add);
       end
-      clamp_stage      <= clamp_count;
-      stat_clamp_count <= clamp_stage;
+      stat_clamp_count <= clamp_count;
     end
   end
 

@@ -5,99 +5,49 @@
 module pwu_recip
   import pwu_pkg::*;
 (
-  input  logic        clk,
   input  logic        pipe_clk,
-  input  logic        rst_n,
-  input  logic        in_valid,
   input  logic [22:0] in_dc,
-  output logic        out_valid,
   output logic [23:0] out_r
 );
 
+  // Eight stages of three quotient bits each
   localparam int STAGES = 8;
 
   // --------------------------------------------------------------------------
   // Division step
   // --------------------------------------------------------------------------
 
-  // One radix-4 step and one radix-2 step of restoring division by an
-  // unshifted divisor. The remainder is below the divisor on entry and on
-  // exit. Returns {three quotient bits, remainder}.
+  // Three restoring steps. The remainder is below the divisor on entry and
+  // on exit. Returns {three quotient bits, remainder}.
   function automatic logic [25:0] divide_step(
     input logic [22:0] remainder,
     input logic [22:0] divisor
   );
-    logic signed [25:0] wide_divisor;
-    logic signed [25:0] quad_remainder;
-    logic signed [25:0] minus_one;
-    logic signed [25:0] minus_two;
-    logic signed [25:0] minus_three;
-    logic        [1:0]  quad_digit;
-    logic        [22:0] quad_result;
-    logic signed [24:0] double_remainder;
-    logic signed [24:0] double_minus_one;
-    logic               last_digit;
-    logic        [22:0] last_result;
+    logic [23:0] partial;
+    logic [23:0] trial;
+    logic [2:0]  digits;
 
-    wide_divisor   = signed'({3'b000, divisor});
-    quad_remainder = signed'({1'b0, remainder, 2'b00});
-    minus_one      = quad_remainder - wide_divisor;
-    minus_two      = quad_remainder - (wide_divisor <<< 1);
-    minus_three    = quad_remainder - (wide_divisor <<< 1) - wide_divisor;
-
-    if (!minus_three[25]) begin
-      quad_digit  = 2'd3;
-      quad_result = minus_three[22:0];
-    end else if (!minus_two[25]) begin
-      quad_digit  = 2'd2;
-      quad_result = minus_two[22:0];
-    end else if (!minus_one[25]) begin
-      quad_digit  = 2'd1;
-      quad_result = minus_one[22:0];
-    end else begin
-      quad_digit  = 2'd0;
-      quad_result = quad_remainder[22:0];
+    partial = {1'b0, remainder};
+    for (int bit_index = 2; bit_index >= 0; bit_index--) begin
+      trial = {partial[22:0], 1'b0} - {1'b0, divisor};
+      if (!trial[23]) begin
+        digits[bit_index] = 1'b1;
+        partial           = {1'b0, trial[22:0]};
+      end else begin
+        digits[bit_index] = 1'b0;
+        partial           = {partial[22:0], 1'b0};
+      end
     end
-
-    double_remainder = signed'({1'b0, quad_result, 1'b0});
-    double_minus_one = double_remainder - signed'({2'b00, divisor});
-
-    if (!double_minus_one[24]) begin
-      last_digit  = 1'b1;
-      last_result = double_minus_one[22:0];
-    end else begin
-      last_digit  = 1'b0;
-      last_result = double_remainder[22:0];
-    end
-
-    return {quad_digit, last_digit, last_result};
+    return {digits, partial[22:0]};
   endfunction
-
-  // --------------------------------------------------------------------------
-  // Valid pipeline
-  // --------------------------------------------------------------------------
-
-  logic [STAGES:1] stage_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_valid <= '0;
-    end else begin
-      stage_valid <= {stage_valid[STAGES-1:1], in_valid};
-    end
-  end
-
-  assign out_valid = stage_valid[STAGES];
 
   // --------------------------------------------------------------------------
   // First stage
   // --------------------------------------------------------------------------
 
   // The first three quotient bits are floor(2^23 / Dc), which is 1 to 4
-  // because Dc lies in [2^21, 2^23). The partial remainder before them is a
-  // constant, so the step reduces to three subtractions from 2^23.
+  // because Dc lies in [2^21, 2^23).
   logic signed [25:0] seed_divisor;
-  logic signed [25:0] seed_minus_one;
   logic signed [25:0] seed_minus_two;
   logic signed [25:0] seed_minus_three;
   logic signed [25:0] seed_minus_four;
@@ -105,9 +55,8 @@ module pwu_recip
   logic        [22:0] seed_result;
 
   assign seed_divisor     = signed'({3'b000, in_dc});
-  assign seed_minus_one   = (26'sd1 <<< 23) - seed_divisor;
   assign seed_minus_two   = (26'sd1 <<< 23) - (seed_divisor <<< 1);
-  assign seed_minus_three = (26'sd1 <<< 23) - (seed_divisor <<< 1) - seed_divisor;
+  assign seed_minus_three = seed_minus_two - seed_divisor;
   assign seed_minus_four  = (26'sd1 <<< 23) - (seed_divisor <<< 2);
 
   always_comb begin
@@ -122,7 +71,7 @@ module pwu_recip
       seed_result = seed_minus_two[22:0];
     end else begin
       seed_digit  = 3'd1;
-      seed_result = seed_minus_one[22:0];
+      seed_result = 23'((26'sd1 <<< 23) - seed_divisor);
     end
   end
 

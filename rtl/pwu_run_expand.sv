@@ -5,126 +5,105 @@
 module pwu_run_expand
   import pwu_pkg::*;
 (
-  input  logic                             clk,
-  input  logic                             pipe_clk,
-  input  logic                             rst_n,
+  input  logic                                              clk,
+  input  logic                                              pipe_clk,
+  input  logic                                              rst_n,
 
   // Run start and differences
-  input  logic                             diff_valid,
-  input  logic                             diff_parity,
-  input  logic [9:0]                       diff_row,
-  input  logic [4:0]                       diff_run,
-  input  logic signed [35:0]               diff_u0,
-  input  logic signed [24:0]               diff_du,
-  input  logic signed [17:0]               diff_ddu,
-  input  logic signed [35:0]               diff_v0,
-  input  logic signed [24:0]               diff_dv,
-  input  logic signed [17:0]               diff_ddv,
+  input  logic                                              diff_valid,
+  input  logic                                              diff_parity,
+  input  logic                                              diff_first,
+  input  logic signed [30:0]                                diff_u0,
+  input  logic signed [30:0]                                diff_v0,
+  input  logic signed [17:0]                                diff_du,
+  input  logic signed [17:0]                                diff_dv,
+  input  logic signed [11:0]                                diff_mu,
+  input  logic signed [11:0]                                diff_mv,
 
-  // Source column and row of every sample
-  output logic                             exp_valid,
-  output logic                             exp_parity,
-  output logic [9:0]                       exp_row,
-  output logic [4:0]                       exp_run,
-  output logic [RUN_WIDTH-1:0][15:0]       exp_col,
-  output logic [RUN_WIDTH-1:0][15:0]       exp_srow
+  // Run position, base column and row, and sample offsets from them
+  output logic                                              exp_valid,
+  output logic                                              exp_parity,
+  output logic                                              exp_first,
+  output logic [9:0]                                        exp_row,
+  output logic                                              exp_row_last,
+  output logic signed [14:0]                                exp_col_base,
+  output logic signed [14:0]                                exp_row_base,
+  output logic [RUN_WIDTH-1:0][SAMPLE_OFFSET_BITS-1:0]      exp_col_offset,
+  output logic [RUN_WIDTH-1:0][SAMPLE_OFFSET_BITS-1:0]      exp_row_offset
 );
 
-  function automatic logic signed [15:0] saturate_16(input logic signed [16:0] value);
-    if (value > 17'sd32767) begin
-      return 16'sd32767;
-    end else if (value < -17'sd32768) begin
-      return -16'sd32768;
-    end else begin
-      return value[15:0];
-    end
-  endfunction
+  localparam int SUM_BITS = 16 + SAMPLE_OFFSET_BITS;
+
+  localparam logic [RUN_INDEX_BITS-1:0] LAST_RUN = RUN_INDEX_BITS'(RUNS_PER_ROW - 1);
 
   // --------------------------------------------------------------------------
-  // Run control
+  // Run control and position
   // --------------------------------------------------------------------------
-
-  logic       anchor_valid;
-  logic       anchor_parity;
-  logic [9:0] anchor_row;
-  logic [4:0] anchor_run;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      anchor_valid <= 1'b0;
-      exp_valid    <= 1'b0;
+      exp_valid <= 1'b0;
     end else begin
-      anchor_valid <= diff_valid;
-      exp_valid    <= anchor_valid;
+      exp_valid <= diff_valid;
     end
   end
 
+  // Runs arrive in issue order, row-major with no gaps inside a plane, so
+  // the position is counted from the plane's first run.
+  logic [RUN_INDEX_BITS-1:0] exp_run;
+
+  assign exp_row_last = exp_run == LAST_RUN;
+
   always_ff @(posedge pipe_clk) begin
-    anchor_parity <= diff_parity;
-    anchor_row    <= diff_row;
-    anchor_run    <= diff_run;
-    exp_parity    <= anchor_parity;
-    exp_row       <= anchor_row;
-    exp_run       <= anchor_run;
+    exp_parity <= diff_parity;
+    exp_first  <= diff_first;
+    if (diff_valid) begin
+      if (diff_first) begin
+        exp_run <= '0;
+        exp_row <= '0;
+      end else if (exp_row_last) begin
+        exp_run <= '0;
+        exp_row <= exp_row + 10'd1;
+      end else begin
+        exp_run <= exp_run + 1'b1;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Sample positions
+  // Sample offsets
   // --------------------------------------------------------------------------
 
-  // The recurrence p(k+1) = p(k) + d(k), d(k+1) = d(k) + DD is taken in its
-  // closed form p(k) = P0 + k D + k (k - 1) / 2 DD, which it equals exactly.
-  // Edge 16 holds p and d at the first sample of each half run (the anchor),
-  // with the rounding offset of 2^19 already added, and edge 17 steps from
-  // the anchor to each sample, rounds and limits to 16 bits.
-  localparam int HALVES = 2;
-  localparam int HALF   = RUN_WIDTH / HALVES;
+  // p_k = u0 + k DU + C(k, 2) DDU = u0 + 4 k dut - 2 k^2 mu. The integer part
+  // of u0 is common to the run, so each sample needs only
+  // o_k = ((u0 & 0xFFFF) + 4 k dut - 2 k^2 mu + 2^15) >> 16 and
+  // col_k = (u0 >> 16) + o_k. The sum is formed modulo 2^SUM_BITS, which
+  // holds every o_k.
+  logic [SUM_BITS-1:0] fraction_u;
+  logic [SUM_BITS-1:0] fraction_v;
 
-  logic signed [36:0] anchor_u       [HALVES];
-  logic signed [36:0] anchor_v       [HALVES];
-  logic signed [26:0] anchor_slope_u [HALVES];
-  logic signed [26:0] anchor_slope_v [HALVES];
-  logic signed [17:0] curvature_u;
-  logic signed [17:0] curvature_v;
-  logic signed [15:0] sample_col     [RUN_WIDTH];
-  logic signed [15:0] sample_srow    [RUN_WIDTH];
+  assign fraction_u = SUM_BITS'(diff_u0[15:0]) + SUM_BITS'(17'h08000);
+  assign fraction_v = SUM_BITS'(diff_v0[15:0]) + SUM_BITS'(17'h08000);
 
-  always_ff @(posedge pipe_clk) begin
-    curvature_u <= diff_ddu;
-    curvature_v <= diff_ddv;
-  end
+  for (genvar k = 0; k < RUN_WIDTH; k++) begin : sample
+    localparam logic signed [SUM_BITS-1:0] SLOPE_TIMES = SUM_BITS'(4 * k);
+    localparam logic signed [SUM_BITS-1:0] BEND_TIMES  = SUM_BITS'(2 * k * k);
 
-  for (genvar half = 0; half < HALVES; half++) begin : anchor
-    localparam int               FIRST = HALF * half;
-    localparam logic signed [7:0] STEPS = 8'(FIRST);
-    localparam logic signed [7:0] PAIRS = 8'(FIRST * (FIRST - 1) / 2);
+    logic signed [SUM_BITS-1:0] position_u;
+    logic signed [SUM_BITS-1:0] position_v;
+
+    assign position_u = signed'(fraction_u) + SUM_BITS'(diff_du) * SLOPE_TIMES - SUM_BITS'(diff_mu) * BEND_TIMES;
+    assign position_v = signed'(fraction_v) + SUM_BITS'(diff_dv) * SLOPE_TIMES - SUM_BITS'(diff_mv) * BEND_TIMES;
 
     always_ff @(posedge pipe_clk) begin
-      anchor_u[half]       <= diff_u0 + STEPS * diff_du + PAIRS * diff_ddu + (37'sd1 <<< 19);
-      anchor_v[half]       <= diff_v0 + STEPS * diff_dv + PAIRS * diff_ddv + (37'sd1 <<< 19);
-      anchor_slope_u[half] <= diff_du + STEPS * diff_ddu;
-      anchor_slope_v[half] <= diff_dv + STEPS * diff_ddv;
+      exp_col_offset[k] <= position_u[SUM_BITS-1:16];
+      exp_row_offset[k] <= position_v[SUM_BITS-1:16];
     end
+  end
 
-    for (genvar offset = 0; offset < HALF; offset++) begin : sample
-      localparam int               INDEX = FIRST + offset;
-      localparam logic signed [7:0] STEPS_IN = 8'(offset);
-      localparam logic signed [7:0] PAIRS_IN = 8'(offset * (offset - 1) / 2);
-
-      logic signed [36:0] position_u;
-      logic signed [36:0] position_v;
-
-      assign position_u = anchor_u[half] + STEPS_IN * anchor_slope_u[half] + PAIRS_IN * curvature_u;
-      assign position_v = anchor_v[half] + STEPS_IN * anchor_slope_v[half] + PAIRS_IN * curvature_v;
-
-      always_ff @(posedge pipe_clk) begin
-        sample_col[INDEX]  <= saturate_16(position_u[36:20]);
-        sample_srow[INDEX] <= saturate_16(position_v[36:20]);
-      end
-
-      assign exp_col[INDEX]  = sample_col[INDEX];
-      assign exp_srow[INDEX] = sample_srow[INDEX];
-    end
+  always_ff @(posedge pipe_clk) begin
+    exp_col_base <= diff_u0[30:16];
+    exp_row_base <= diff_v0[30:16];
   end
 
 endmodule

@@ -5,190 +5,180 @@
 module pwu_win_addr
   import pwu_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              pipe_clk,
-  input  logic                              rst_n,
-  input  logic [1:0]                        lane_index,
+  input  logic                                              clk,
+  input  logic                                              pipe_clk,
+  input  logic                                              rst_n,
+  input  logic [1:0]                                        lane_index,
 
-  // Sample positions
-  input  logic                              exp_valid,
-  input  logic                              exp_parity,
-  input  logic [9:0]                        exp_row,
-  input  logic [4:0]                        exp_run,
-  input  logic [RUN_WIDTH-1:0][15:0]        exp_col,
-  input  logic [RUN_WIDTH-1:0][15:0]        exp_srow,
+  // Run position, base column and row, and sample offsets
+  input  logic                                              exp_valid,
+  input  logic                                              exp_parity,
+  input  logic                                              exp_first,
+  input  logic [9:0]                                        exp_row,
+  input  logic                                              exp_row_last,
+  input  logic signed [14:0]                                exp_col_base,
+  input  logic signed [14:0]                                exp_row_base,
+  input  logic [RUN_WIDTH-1:0][SAMPLE_OFFSET_BITS-1:0]      exp_col_offset,
+  input  logic [RUN_WIDTH-1:0][SAMPLE_OFFSET_BITS-1:0]      exp_row_offset,
 
   // Plane slot bases, by parity
-  input  logic [1:0][5:0]                   bank_slot_base,
+  input  logic [1:0][5:0]                                   bank_slot_base,
 
   // SRAM reads, index 2 p + w
-  output logic [3:0]                        rd_enable,
-  output logic [3:0][7:0]                   rd_address,
+  output logic [3:0]                                        rd_enable,
+  output logic [3:0][7:0]                                   rd_address,
 
   // Selects, aligned with the read register
-  output logic                              sel_valid,
-  output logic                              sel_parity,
-  output logic [9:0]                        sel_row,
-  output logic [4:0]                        sel_run,
-  output logic [RUN_WIDTH-1:0][6:0]         sel_index,
-  output logic [RUN_WIDTH-1:0]              sel_fill,
+  output logic                                              sel_valid,
+  output logic                                              sel_parity,
+  output logic                                              sel_first,
+  output logic [RUN_WIDTH-1:0][6:0]                         sel_index,
+  output logic [RUN_WIDTH-1:0]                              sel_fill,
 
-  // Clamped samples of a run
-  output logic                              clamp_valid,
-  output logic [4:0]                        clamp_add,
+  // Clamped samples of a run, at the address register
+  output logic                                              clamp_valid,
+  output logic [RUN_WIDTH-1:0]                              clamp_flags,
 
   // Last run of a row at the read register
-  output logic                              retire_valid,
-  output logic                              retire_parity,
-  output logic [9:0]                        retire_row
+  output logic                                              retire_valid,
+  output logic                                              retire_parity,
+  output logic                                              retire_first_row
 );
 
-  localparam int LAST = RUN_WIDTH - 1;
-  localparam int COUNT_BITS = 5;
+  localparam int OFFSET = SAMPLE_OFFSET_BITS;
+  localparam int BOUND  = SAMPLE_OFFSET_BITS + 1;
+  localparam int LAST   = RUN_WIDTH - 1;
 
-  // True when a = b + 1, without a carry chain: a + ~b is zero exactly when
-  // every carry equals the OR of the bits below it.
-  function automatic logic is_successor(input logic [16:0] a, input logic [16:0] b);
-    logic [16:0] sum_bits;
-    logic [16:0] carry_bits;
-    sum_bits   = a ^ ~b;
-    carry_bits = {a[15:0] | ~b[15:0], 1'b0};
-    return sum_bits == carry_bits;
+  // A run-level bound for an offset test, limited to BOUND bits. Offsets lie
+  // well inside that range, so the narrow compare gives the exact result.
+  function automatic logic signed [BOUND-1:0] limit(input logic signed [17:0] value);
+    if (value > 18'((2 ** (BOUND - 1)) - 1)) begin
+      return BOUND'((2 ** (BOUND - 1)) - 1);
+    end else if (value < -18'(2 ** (BOUND - 1))) begin
+      return BOUND'(-(2 ** (BOUND - 1)));
+    end else begin
+      return value[BOUND-1:0];
+    end
+  endfunction
+
+  function automatic logic signed [BOUND-1:0] lower(
+    input logic signed [BOUND-1:0] a,
+    input logic signed [BOUND-1:0] b
+  );
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic logic signed [BOUND-1:0] higher(
+    input logic signed [BOUND-1:0] a,
+    input logic signed [BOUND-1:0] b
+  );
+    return (a > b) ? a : b;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Run position
+  // Run bounds
   // --------------------------------------------------------------------------
 
-  // The window starts at source column 320 q - 96, which is source word
-  // 10 q - 3. Columns are compared as source words (col >> 5) so that no
-  // subtraction of the window origin lies on the path.
-  logic signed [11:0] window_first_word;
-  logic signed [11:0] window_last_word;
-  logic signed [16:0] row_first_allowed;
-  logic signed [16:0] row_last_allowed;
-  logic [5:0]         slot_base;
+  // Every test of section 3.4 on col_k = U + o_k or row_k = V + o_k is made
+  // as a test of the offset o_k against a bound taken from U or V.
+  logic signed [17:0] col_base;
+  logic signed [17:0] row_base;
+  logic signed [17:0] output_row;
+  logic signed [17:0] window_first_col;
 
-  always_comb begin
-    case (lane_index)
-      2'd0:    window_first_word = -12'sd3;
-      2'd1:    window_first_word = 12'sd7;
-      2'd2:    window_first_word = 12'sd17;
-      default: window_first_word = 12'sd27;
-    endcase
-  end
+  assign col_base         = 18'(exp_col_base);
+  assign row_base         = 18'(exp_row_base);
+  assign output_row       = signed'({8'd0, exp_row});
+  assign window_first_col = signed'({8'd0, lane_index, 8'd0}) + signed'({10'd0, lane_index, 6'd0}) - 18'sd96;
 
-  assign window_last_word  = window_first_word + 12'sd15;
-  assign row_first_allowed = 17'(signed'({1'b0, exp_row})) - 17'sd25;
-  assign row_last_allowed  = 17'(signed'({1'b0, exp_row})) + 17'sd26;
-  assign slot_base         = bank_slot_base[exp_parity];
+  logic signed [BOUND-1:0] image_col_low;
+  logic signed [BOUND-1:0] image_col_high;
+  logic signed [BOUND-1:0] window_col_low;
+  logic signed [BOUND-1:0] window_col_high;
+  logic signed [BOUND-1:0] image_row_low;
+  logic signed [BOUND-1:0] image_row_high;
+  logic signed [BOUND-1:0] near_row_low;
+  logic signed [BOUND-1:0] near_row_high;
+
+  assign image_col_low   = limit(-col_base);
+  assign image_col_high  = limit(18'sd1279 - col_base);
+  assign window_col_low  = limit(window_first_col - col_base);
+  assign window_col_high = limit(window_first_col + 18'sd511 - col_base);
+  assign image_row_low   = limit(-row_base);
+  assign image_row_high  = limit(18'sd799 - row_base);
+  assign near_row_low    = limit(output_row - 18'(ROW_TRAIL) - row_base);
+  assign near_row_high   = limit(output_row + 18'(ROW_LEAD) - row_base);
 
   // --------------------------------------------------------------------------
-  // Sample rows and words
+  // Read base
   // --------------------------------------------------------------------------
 
-  logic signed [16:0] sample_row [RUN_WIDTH];
-  logic signed [11:0] sample_word [RUN_WIDTH];
+  // rb = V + min(o_0, o_(W-1)). Since the window origin is a multiple of 32,
+  // c_k = 32 Bw + Bl + o_k with Bl = U mod 32, and wb = Bw + (Bl + omin) >> 5.
+  logic signed [BOUND-1:0] col_offset [RUN_WIDTH];
+  logic signed [BOUND-1:0] row_offset [RUN_WIDTH];
 
   always_comb begin
     for (int k = 0; k < RUN_WIDTH; k++) begin
-      sample_row[k]  = 17'(signed'(exp_srow[k]));
-      sample_word[k] = 12'(signed'(exp_col[k][15:5]));
+      col_offset[k] = BOUND'(signed'(exp_col_offset[k]));
+      row_offset[k] = BOUND'(signed'(exp_row_offset[k]));
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Read base candidates
-  // --------------------------------------------------------------------------
+  logic signed [BOUND-1:0] col_offset_min;
+  logic signed [BOUND-1:0] row_offset_min;
+  logic signed [BOUND-1:0] col_in_word_min;
+  logic signed [BOUND-1:0] word_start;
+  logic signed [12:0]      base_word;
+  logic signed [5:0]       word_step;
+  logic signed [12:0]      read_word [2];
+  logic [5:0]              read_slot [2];
 
-  // The read base comes from the first or the last sample, whichever is
-  // lower. Both candidates and the row or word after each are checked in
-  // parallel, and the choice is made last.
-  logic               first_row_lower;
-  logic               first_word_lower;
-  logic signed [16:0] candidate_row [4];
-  logic signed [11:0] candidate_word [4];
-  logic [3:0]         candidate_row_readable;
-  logic [3:0]         candidate_word_readable;
-  logic [3:0]         candidate_slot_parity;
-  logic [3:0]         candidate_word_parity;
-  logic [3:0][5:0]    candidate_slot;
-  logic [3:0][3:0]    candidate_window_word;
-
-  assign first_row_lower  = sample_row[0] <= sample_row[LAST];
-  assign first_word_lower = sample_word[0] <= sample_word[LAST];
-
-  assign candidate_row[0]  = sample_row[0];
-  assign candidate_row[1]  = sample_row[0] + 17'sd1;
-  assign candidate_row[2]  = sample_row[LAST];
-  assign candidate_row[3]  = sample_row[LAST] + 17'sd1;
-  assign candidate_word[0] = sample_word[0];
-  assign candidate_word[1] = sample_word[0] + 12'sd1;
-  assign candidate_word[2] = sample_word[LAST];
-  assign candidate_word[3] = sample_word[LAST] + 12'sd1;
-
-  // Rows are checked against the output row as an offset, and the bounds of
-  // the row or word after a candidate are moved down by one, to keep adders
-  // ahead of the comparisons off the path.
-  logic signed [16:0] candidate_row_offset [2];
-
-  assign candidate_row_offset[0] = sample_row[0] - 17'(signed'({1'b0, exp_row}));
-  assign candidate_row_offset[1] = sample_row[LAST] - 17'(signed'({1'b0, exp_row}));
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (i % 2 == 0) begin
-        candidate_row_readable[i]  = (candidate_row[i] >= 17'sd0) && (candidate_row[i] <= 17'sd799) && (candidate_row_offset[i / 2] >= -17'sd25) && (candidate_row_offset[i / 2] <= 17'sd26);
-        candidate_word_readable[i] = (candidate_word[i] >= window_first_word) && (candidate_word[i] <= window_last_word);
-      end else begin
-        candidate_row_readable[i]  = (candidate_row[i - 1] >= -17'sd1) && (candidate_row[i - 1] <= 17'sd798) && (candidate_row_offset[i / 2] >= -17'sd26) && (candidate_row_offset[i / 2] <= 17'sd25);
-        candidate_word_readable[i] = (candidate_word[i - 1] >= window_first_word - 12'sd1) && (candidate_word[i - 1] <= window_last_word - 12'sd1);
-      end
-      candidate_slot[i]          = slot_base + candidate_row[i][5:0];
-      candidate_slot_parity[i]   = candidate_row[i][0] ^ slot_base[0];
-      candidate_word_parity[i]   = candidate_word[i][0] ^ window_first_word[0];
-      candidate_window_word[i]   = candidate_word[i][3:0] - window_first_word[3:0];
-    end
-  end
+  assign col_offset_min  = lower(col_offset[0], col_offset[LAST]);
+  assign row_offset_min  = lower(row_offset[0], row_offset[LAST]);
+  assign col_in_word_min = BOUND'({1'b0, exp_col_base[4:0]}) + col_offset_min;
+  assign word_start      = {col_in_word_min[BOUND-1:5], 5'd0};
+  assign word_step       = 6'(col_in_word_min >>> 5);
+  assign base_word       = 13'(col_base >>> 5) - 13'(window_first_col >>> 5);
+  assign read_word[0]    = base_word + 13'(word_step);
+  assign read_word[1]    = read_word[0] + 13'sd1;
+  assign read_slot[0]    = bank_slot_base[exp_parity] + 6'(exp_row_base) + 6'(row_offset_min);
+  assign read_slot[1]    = read_slot[0] + 6'd1;
 
   // --------------------------------------------------------------------------
   // SRAM enables and addresses
   // --------------------------------------------------------------------------
 
-  // SRAM p reads whichever base row has slot parity p, and SRAM w whichever
-  // base word has window word parity w.
-  logic [1:0]       row_pick;
-  logic [1:0]       word_pick;
-  logic [1:0]       row_readable;
-  logic [1:0]       word_readable;
-  logic [1:0][5:0]  slot_of_parity;
-  logic [1:0][3:0]  word_of_parity;
-  logic [3:0]       read_enable_next;
-  logic [3:0][7:0]  read_address_next;
+  // Row rb and rb + 1 are readable inside 0 to 799 and y - 25 to y + 26,
+  // word wb and wb + 1 inside 0 to 15. SRAM p reads whichever base row has
+  // slot parity p, and SRAM w whichever base word has parity w.
+  logic signed [BOUND-1:0] readable_row_low;
+  logic signed [BOUND-1:0] readable_row_high;
+  logic signed [BOUND-1:0] row_offset_next;
+  logic [1:0]              row_readable;
+  logic [1:0]              word_readable;
+  logic [1:0]              row_pick;
+  logic [1:0]              word_pick;
+  logic [3:0]              read_enable_next;
+  logic [3:0][7:0]         read_address_next;
+
+  assign readable_row_low  = higher(image_row_low, near_row_low);
+  assign readable_row_high = lower(image_row_high, near_row_high);
+  assign row_offset_next   = row_offset_min + BOUND'(1);
+  assign row_readable[0]   = (row_offset_min >= readable_row_low) && (row_offset_min <= readable_row_high);
+  assign row_readable[1]   = (row_offset_next >= readable_row_low) && (row_offset_next <= readable_row_high);
+  assign word_readable[0]  = (read_word[0] >= 13'sd0) && (read_word[0] <= 13'sd15);
+  assign word_readable[1]  = (read_word[0] >= -13'sd1) && (read_word[0] <= 13'sd14);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      if (first_row_lower) begin
-        row_pick[p] = (candidate_slot_parity[0] == p[0]) ? 1'b0 : 1'b1;
-      end else begin
-        row_pick[p] = (candidate_slot_parity[2] == p[0]) ? 1'b0 : 1'b1;
-      end
-      row_readable[p]   = candidate_row_readable[{!first_row_lower, row_pick[p]}];
-      slot_of_parity[p] = candidate_slot[{!first_row_lower, row_pick[p]}];
-    end
-    for (int w = 0; w < 2; w++) begin
-      if (first_word_lower) begin
-        word_pick[w] = (candidate_word_parity[0] == w[0]) ? 1'b0 : 1'b1;
-      end else begin
-        word_pick[w] = (candidate_word_parity[2] == w[0]) ? 1'b0 : 1'b1;
-      end
-      word_readable[w]  = candidate_word_readable[{!first_word_lower, word_pick[w]}];
-      word_of_parity[w] = candidate_window_word[{!first_word_lower, word_pick[w]}];
+      row_pick[p]  = read_slot[0][0] != p[0];
+      word_pick[p] = read_word[0][0] != p[0];
     end
     for (int p = 0; p < 2; p++) begin
       for (int w = 0; w < 2; w++) begin
-        read_enable_next[2 * p + w]  = exp_valid && row_readable[p] && word_readable[w];
-        read_address_next[2 * p + w] = {slot_of_parity[p][5:1], word_of_parity[w][3:1]};
+        read_enable_next[2 * p + w]  = exp_valid && row_readable[row_pick[p]] && word_readable[word_pick[w]];
+        read_address_next[2 * p + w] = {read_slot[row_pick[p]][5:1], read_word[word_pick[w]][3:1]};
       end
     end
   end
@@ -197,36 +187,32 @@ module pwu_win_addr
   // Sample rules
   // --------------------------------------------------------------------------
 
-  // Rule 1 gives fill without a clamp, rules 2 to 4 give fill with one.
+  // Rule 1 gives fill without a clamp, rules 2 to 4 give fill with one
   logic [RUN_WIDTH-1:0]      outside_image;
   logic [RUN_WIDTH-1:0]      outside_window;
   logic [RUN_WIDTH-1:0]      outside_rows;
   logic [RUN_WIDTH-1:0]      outside_read;
-  logic [RUN_WIDTH-1:0]      in_row_pair;
-  logic [RUN_WIDTH-1:0]      in_word_pair;
   logic [RUN_WIDTH-1:0]      fill_next;
   logic [RUN_WIDTH-1:0]      clamp_next;
   logic [RUN_WIDTH-1:0][6:0] index_next;
 
   always_comb begin
     for (int k = 0; k < RUN_WIDTH; k++) begin
-      outside_image[k]  = (signed'(exp_col[k]) < 16'sd0) || (signed'(exp_col[k]) > 16'sd1279) || (signed'(exp_srow[k]) < 16'sd0) || (signed'(exp_srow[k]) > 16'sd799);
-      outside_window[k] = (sample_word[k] < window_first_word) || (sample_word[k] > window_last_word);
-      outside_rows[k]   = (sample_row[k] < row_first_allowed) || (sample_row[k] > row_last_allowed);
-      if (first_row_lower) begin
-        in_row_pair[k] = (sample_row[k] == sample_row[0]) || is_successor(sample_row[k], sample_row[0]);
-      end else begin
-        in_row_pair[k] = (sample_row[k] == sample_row[LAST]) || is_successor(sample_row[k], sample_row[LAST]);
-      end
-      if (first_word_lower) begin
-        in_word_pair[k] = (sample_word[k] == sample_word[0]) || is_successor(17'(sample_word[k]), 17'(sample_word[0]));
-      end else begin
-        in_word_pair[k] = (sample_word[k] == sample_word[LAST]) || is_successor(17'(sample_word[k]), 17'(sample_word[LAST]));
-      end
-      outside_read[k] = !(in_row_pair[k] && in_word_pair[k]);
-      fill_next[k]    = outside_image[k] || outside_window[k] || outside_rows[k] || outside_read[k];
-      clamp_next[k]   = !outside_image[k] && (outside_window[k] || outside_rows[k] || outside_read[k]);
-      index_next[k]   = {sample_row[k][0] ^ slot_base[0], sample_word[k][0] ^ window_first_word[0], exp_col[k][4:0]};
+      logic signed [BOUND-1:0] row_step;
+      logic signed [BOUND-1:0] col_in_word;
+      logic signed [BOUND:0]   col_in_pair;
+
+      row_step    = row_offset[k] - row_offset_min;
+      col_in_word = BOUND'({1'b0, exp_col_base[4:0]}) + col_offset[k];
+      col_in_pair = (BOUND + 1)'(col_in_word) - (BOUND + 1)'(word_start);
+
+      outside_image[k]  = (col_offset[k] < image_col_low) || (col_offset[k] > image_col_high) || (row_offset[k] < image_row_low) || (row_offset[k] > image_row_high);
+      outside_window[k] = (col_offset[k] < window_col_low) || (col_offset[k] > window_col_high);
+      outside_rows[k]   = (row_offset[k] < near_row_low) || (row_offset[k] > near_row_high);
+      outside_read[k]   = (row_step[BOUND-1:1] != '0) || (col_in_pair < 0) || (col_in_pair > 63);
+      fill_next[k]      = outside_image[k] || outside_window[k] || outside_rows[k] || outside_read[k];
+      clamp_next[k]     = !outside_image[k] && (outside_window[k] || outside_rows[k] || outside_read[k]);
+      index_next[k]     = {read_slot[0][0] ^ row_step[0], read_word[0][0] ^ col_in_pair[5], col_in_word[4:0]};
     end
   end
 
@@ -236,10 +222,10 @@ module pwu_win_addr
 
   logic                      address_valid;
   logic                      address_parity;
-  logic [9:0]                address_row;
-  logic [4:0]                address_run;
+  logic                      address_first;
+  logic                      address_retire;
+  logic                      address_first_row;
   logic [RUN_WIDTH-1:0]      address_fill;
-  logic [RUN_WIDTH-1:0]      address_clamp;
   logic [RUN_WIDTH-1:0][6:0] address_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -253,51 +239,45 @@ module pwu_win_addr
   end
 
   always_ff @(posedge pipe_clk) begin
-    rd_address     <= read_address_next;
-    address_parity <= exp_parity;
-    address_row    <= exp_row;
-    address_run    <= exp_run;
-    address_fill   <= fill_next;
-    address_clamp  <= clamp_next;
-    address_index  <= index_next;
+    rd_address        <= read_address_next;
+    address_parity    <= exp_parity;
+    address_first     <= exp_first;
+    address_retire    <= exp_row_last;
+    address_first_row <= exp_row == '0;
+    address_fill      <= fill_next;
+    address_index     <= index_next;
+    clamp_flags       <= clamp_next;
   end
 
+  assign clamp_valid = address_valid;
+
   // --------------------------------------------------------------------------
-  // SRAM stage and clamp count
+  // SRAM stage
   // --------------------------------------------------------------------------
 
   logic                      access_valid;
   logic                      access_parity;
-  logic [9:0]                access_row;
-  logic [4:0]                access_run;
+  logic                      access_first;
+  logic                      access_retire;
+  logic                      access_first_row;
   logic [RUN_WIDTH-1:0]      access_fill;
   logic [RUN_WIDTH-1:0][6:0] access_index;
-  logic [COUNT_BITS-1:0]     clamp_total;
-
-  always_comb begin
-    clamp_total = '0;
-    for (int k = 0; k < RUN_WIDTH; k++) begin
-      clamp_total = clamp_total + COUNT_BITS'(address_clamp[k]);
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
-      clamp_valid  <= 1'b0;
     end else begin
       access_valid <= address_valid;
-      clamp_valid  <= address_valid;
     end
   end
 
   always_ff @(posedge pipe_clk) begin
-    access_parity <= address_parity;
-    access_row    <= address_row;
-    access_run    <= address_run;
-    access_fill   <= address_fill;
-    access_index  <= address_index;
-    clamp_add     <= clamp_total;
+    access_parity    <= address_parity;
+    access_first     <= address_first;
+    access_retire    <= address_retire;
+    access_first_row <= address_first_row;
+    access_fill      <= address_fill;
+    access_index     <= address_index;
   end
 
   // --------------------------------------------------------------------------
@@ -306,24 +286,23 @@ module pwu_win_addr
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sel_valid     <= 1'b0;
-      retire_valid  <= 1'b0;
-      retire_parity <= 1'b0;
-      retire_row    <= '0;
+      sel_valid        <= 1'b0;
+      retire_valid     <= 1'b0;
+      retire_parity    <= 1'b0;
+      retire_first_row <= 1'b0;
     end else begin
       sel_valid    <= access_valid;
-      retire_valid <= access_valid && (access_run == 5'(RUNS_PER_ROW - 1));
+      retire_valid <= access_valid && access_retire;
       if (access_valid) begin
-        retire_parity <= access_parity;
-        retire_row    <= access_row;
+        retire_parity    <= access_parity;
+        retire_first_row <= access_first_row;
       end
     end
   end
 
   always_ff @(posedge pipe_clk) begin
     sel_parity <= access_parity;
-    sel_row    <= access_row;
-    sel_run    <= access_run;
+    sel_first  <= access_first;
     sel_fill   <= access_fill;
     sel_index  <= access_index;
   end
