@@ -158,7 +158,11 @@ module pwu_strip_buf
         if (!rst_n) begin
           word_data <= '0;
         end else if (run_valid) begin
-          word_data[slot * RUN_WIDTH +: RUN_WIDTH] <= run_data;
+          for (int s = 0; s < SLOTS; s++) begin
+            if (slot == SLOT_BITS'(s)) begin
+              word_data[s * RUN_WIDTH +: RUN_WIDTH] <= run_data;
+            end
+          end
         end
       end
 

@@ -30,6 +30,10 @@ sdc  = ["constraints/pwu_lane.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Strip SRAMs of the top, for the testbench that tests the lane where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # ------------------------------------------------------------------
 # Port budgets from constraints/lane_budgets.rst, in both modes
 # ------------------------------------------------------------------

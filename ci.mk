@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# ci.mk    continuous integration steps
+# ----------------------------------------------------------------------------
+
+CI_DIR   := build/ci
+CI_STEPS := model function-lane function-top synth eqcheck layout early \
+            check-floorplan placed-timing
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# Every step runs and is reported, so that one failure does not hide another
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; tail -40 $(CI_DIR)/$$step.log; \
+	  fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Model
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+# Lock, design description, testbench and mutants at each level
+ci-function-lane:
+	signoff run signoff/pwu_lane.toml --only lock,design,bench,mutants --out $(CI_DIR)/function_lane
+
+ci-function-top:
+	signoff run signoff/pwu_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/function_top
+
+# Flow at full size, as far as it goes
+ci-synth: synth
+
+ci-eqcheck: eqcheck
+
+ci-layout: layout
+
+ci-early: early
+
+ci-check-floorplan: check-floorplan
+
+ci-placed-timing: build/lane/reports/placement.rpt build/top/reports/placement.rpt
+	python3 scripts/check_placed_timing.py build/lane/reports/placement.rpt lane signoff/pending
+	python3 scripts/check_placed_timing.py build/top/reports/placement.rpt top signoff/pending

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl    global placement of the standard cells
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+open_stage 3_pdn
+
+# Buffers from synthesis were sized before any cell had a place. Repair
+# builds the trees anew once the cells are placed.
+remove_buffers
+
+set options [list -density $place_density -routability_driven]
+if {$place_timing_driven} {
+  lappend options -timing_driven
+}
+global_placement {*}$options
+
+save_stage 4_global_place
