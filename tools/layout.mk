@@ -120,3 +120,9 @@ FORCE:
 
 .PHONY: FORCE layout-lane layout-top check-floorplan-lane check-floorplan-top
 .SECONDARY:
+
+# ----------------------------------------------------------------------------
+# Top stages after placement
+# ----------------------------------------------------------------------------
+
+-include tools/layout_top.mk
