@@ -35,3 +35,9 @@ early-lane early-top: early-%: build/%/6_detail_place.odb
 early: early-lane early-top
 
 .PHONY: synth layout check-floorplan early early-lane early-top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+include ci.mk
