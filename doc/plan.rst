@@ -39,7 +39,9 @@ The design has two clocks and two modes.
 
 ``pclk`` is asynchronous to ``clk``. Uncertainty is 0.2 ns for setup and
 50 ps for hold in both modes. Timing is signed off at slow_1p08V_125C with 5%
-on-chip variation, and hold also at fast_1p32V_m40C.
+on-chip variation, and hold also at fast_1p32V_m40C. The kit has no -40 C
+SRAM model, so the SRAMs are timed at the fast corner by their
+fast_1p32V_m55C model.
 
 Each domain has one reset synchronizer at the top, with asynchronous
 assertion and release on the second rising edge of its clock. ``rst_n``
@@ -72,7 +74,9 @@ respond normally throughout.
 -------------------
 
 An APB reset returns ``CTRL`` and ``SCRATCH`` to their defaults and holds
-``apb_pready`` low, so no APB transfer completes while ``presetn`` is low.
+``apb_pready`` low, so no APB transfer completes while ``presetn`` is low. A
+transfer offered during the APB reset is decoded at the first ``pclk`` edge
+after the release and completes one cycle later.
 The core is not reset. Once the APB domain leaves reset it sends the default
 configuration to the core, whose staged copy takes it a few cycles later. The
 plane in progress finishes with its own configuration. Because the default
@@ -87,7 +91,8 @@ lane has five chains on its ``scan_in`` and ``scan_out`` pins. The top has two
 No chain mixes clock domains or ends on a synchronizer's first stage. In
 mode ``shift``, ``scan_en`` and ``scan_mode`` are 1, every clock gate is
 forced on through its test enable and both resets are held inactive. In mode
-``func`` both are 0.
+``func`` both are 0. A capture cycle runs with ``scan_en`` = 0 under the
+functional clocks and is not a timed mode of its own.
 
 3. Function
 ===========
@@ -283,20 +288,20 @@ registers. Every input is driven by ``sg13g2_buf_4`` and every output drives
 
 .. table:: Top-level ports
 
-   ====  ==========================  ==================================================  =====  ======
-   Edge  Interface                   Ports                                               Clock  Budget
-   ====  ==========================  ==================================================  =====  ======
-   West  core clock and reset        clk, rst_n
-   West  source stream               src_tdata[63:0], src_tvalid, src_tready,            clk    3.2 ns
-                                     src_tlast, src_tuser
-   West  pose port                   pose_data[31:0], pose_valid, pose_ready, pose_last  clk    2.9 ns
-   East  strip buses, N = 0 to 3     stripN_tdata[31:0], stripN_tvalid, stripN_tready,   clk    3.5 ns
-                                     stripN_tlast, stripN_tuser
-   South APB                         pclk, presetn, apb_paddr[11:0], apb_psel,           pclk   9 ns
-                                     apb_penable, apb_pwrite, apb_pwdata[31:0],
-                                     apb_prdata[31:0], apb_pready, apb_pslverr
-   South scan                        scan_en, scan_mode, scan_in[22:0], scan_out[22:0]   both   shift
-   ====  ==========================  ==================================================  =====  ======
+   =====  ==========================  ==================================================  =====  ======
+   Edge   Interface                   Ports                                               Clock  Budget
+   =====  ==========================  ==================================================  =====  ======
+   West   core clock and reset        clk, rst_n
+   West   source stream               src_tdata[63:0], src_tvalid, src_tready,            clk    3.2 ns
+                                      src_tlast, src_tuser
+   West   pose port                   pose_data[31:0], pose_valid, pose_ready, pose_last  clk    2.9 ns
+   East   strip buses, N = 0 to 3     stripN_tdata[31:0], stripN_tvalid, stripN_tready,   clk    3.5 ns
+                                      stripN_tlast, stripN_tuser
+   South  APB                         pclk, presetn, apb_paddr[11:0], apb_psel,           pclk   9 ns
+                                      apb_penable, apb_pwrite, apb_pwdata[31:0],
+                                      apb_prdata[31:0], apb_pready, apb_pslverr
+   South  scan                        scan_en, scan_mode, scan_in[22:0], scan_out[22:0]   both   8 ns (shift)
+   =====  ==========================  ==================================================  =====  ======
 
 The transfer rules at each port, and the outcome wherever two requests meet,
 are specified in the interface description.
@@ -367,6 +372,13 @@ The top returns one ``run_credit`` for every run that it has written, once
 it has strip space for one more run than it has promised. It never returns
 more credits than the lane has spent.
 
+``row_wr_count`` may count a row from the cycle in which the row's last beat
+is on ``win_``, and not earlier. The lane takes it through one capture
+register, because a row's beats land in the SRAMs within three cycles of
+their broadcast, while a read that depends on the count comes at least 18
+cycles after the issue that saw it. The top raises ``coef_valid`` again only
+after it has seen every lane drop ``coef_ready``.
+
 5. Units
 ========
 
@@ -410,6 +422,8 @@ register into the shadow in the same cycle, and the shadow's fill value goes
 out with the coefficients. The staged enable decides whether a plane may
 start, so a later ``CTRL.enable`` = 1 is seen without a plane start. No plane
 starts while the staging register has not been loaded since the core reset.
+A ``CTRL`` write is staged within eight ``pclk`` periods of its completion,
+including a transfer that is already under way.
 
 5.2 Pose intake
 ---------------
@@ -451,8 +465,10 @@ distributor whatever the stream does, and counts each fault once in
                                              the next one with src_tlast are dropped
    ========================================  ==========================================================
 
-``src_tready`` is low while the core is in reset and while the distributor may
-not write the next row.
+A beat with ``src_tuser`` among the dropped beats of a long row is dropped
+with them. If that row is row 799, the next plane is dropped up to its next
+``src_tuser``, which counts as a second fault. ``src_tready`` is low while the
+core is in reset and while the distributor may not write the next row.
 
 5.4 Strip buffers and readout
 -----------------------------
@@ -462,7 +478,8 @@ Each quarter has two strip SRAMs used in turn. A strip is 25 output rows of
 column c of the quarter is bit c mod 32 of word c / 32. A strip is complete
 when its last word is written, and the readout then sends its 250 words in
 order on ``stripN_tdata`` with ``stripN_tlast`` on word 249 and
-``stripN_tuser`` on word 0 of a plane's first strip. The writer starts a strip
+``stripN_tuser`` on word 0 of a plane's first strip. The readout sends one word
+per cycle while ``stripN_tready`` is high. The writer starts a strip
 in an SRAM only when that SRAM has been read out, which the credit ensures. A
 strip pair refills only after its last strip has drained. A strip fills in
 25 x 320 / W cycles (1,000 at W = 8), so full rate needs each serializer to
@@ -471,11 +488,15 @@ take a strip's 250 words within that time less about 40 cycles of turnaround.
 6. Registers
 ============
 
-The register file has the map below. Offsets are byte addresses on
+The register file has the map below. ``STATUS[0]`` is 1 while a plane start
+is under way or some lane still has runs of the plane to issue. Offsets are byte addresses on
 ``apb_paddr``. Core-side registers are read through a request and acknowledge
-crossing, and hold ``apb_pready`` low for a few cycles. A write to a
-read-only register has no effect and no error. An address outside the map
-gives ``apb_pslverr`` and reads 0.
+crossing. Such a read completes after four wait states at the nominal
+clocks, or five if a synchronizer resolves late, and every other access
+completes in its first access cycle. A write to a read-only register has no
+effect and no error. An address not in the map, or not a multiple of four,
+gives ``apb_pslverr`` and reads 0. PLANES, POSE_ERRORS, POSE_REPLACED,
+SRC_ERRORS, POSES and LATENCY are 32 bits wide, and every counter wraps.
 
 .. table:: Register map
 
@@ -484,7 +505,7 @@ gives ``apb_pslverr`` and reads 0.
    ======  ==============  ======  ======  ==============  ===================================================
    0x000   ID              RO      APB     0x5057_01_08    [31:16] 0x5057, [15:8] revision, [7:0] run width
    0x004   CTRL            RW      APB     0               [0] enable, [1] fill value
-   0x008   STATUS          RO      core    0               [0] plane in progress, [1] pose ready,
+   0x008   STATUS          RO      core    0               [0] plane under way, [1] pose ready,
                                                            [2] source inside a plane, [3] staging loaded
    0x00C   PLANES          RO      core    0               planes started, wrapping
    0x010   POSE_ERRORS     RO      core    0               malformed updates dropped
@@ -508,7 +529,8 @@ boundary is waiting when every lane shows ``coef_ready``, the staged enable
 is 1 and no ready update is held. Let the last word be taken at clock edge
 t_a and let the last of the four quarters' first strip writes of the plane
 happen at edge t_w. ``LATENCY`` then holds t_w - t_a + 1, counting both
-edges, which is the count that the table below uses. The design is built at
+edges, which is the count that the table below uses. A plane that starts at
+a boundary that was not waiting leaves ``LATENCY`` unchanged. The design is built at
 W = 8, chosen by the rule of section 10. The window is assumed to
 hold the needed rows.
 
@@ -556,7 +578,9 @@ Sign-off's figure, which counts macros and at the top the lanes, is reported
 beside it. The floorplan below is the plan's starting point. It is re-derived
 from the trial synthesis with scan at 62% in each lane and 64% in the top's
 own area, and the die stays within 7.0 mm2 with an aspect ratio of about 2.
-The derived sizes and the run that gave them are recorded in the run table.
+The derived sizes and the run that gave them are recorded in the floorplan
+record of the runs. At W = 8 the derivation gave a lane of 2,888 x 420 um
+and a die of 3,341 x 1,800 um (6.02 mm2).
 
 .. table:: Planned regions
 

@@ -1,0 +1,160 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst    Outcrop-PWU design review findings and their coverage
+.. ----------------------------------------------------------------------------
+
+=====================================
+Outcrop-PWU design review
+=====================================
+
+1. Review
+=========
+
+The plan was reviewed by reading only, by reviewers who had no part in it.
+They worked concrete cases through it and reported each fault that they
+could show, with its failing case. Findings DR-1 to DR-13 come from the
+design review of the architecture plan and DR-14 to DR-18 from a second
+review of the plan. Every finding held, and each fix is now part of the
+specification.
+
+2. Findings
+===========
+
+The findings are listed below. Sections are those of the specification, and
+the last column names the testbench run or the layout check that covers the
+finding.
+
+.. table:: Review findings
+
+   =====  ========  ==========================================  ==========================================  ==========================
+   ID     Severity  Failing case                                Fix as built                                Covered by
+   =====  ========  ==========================================  ==========================================  ==========================
+   DR-1   high      A plane started once every lane had issued  Two banks of per-plane values in each       ``workload``
+                    its last run, and the broadcast overwrote   lane, written by ``coef_parity``. Every
+                    the lane's only copy of the coefficients    run carries its plane's parity and reads
+                    and slot base. About 14 runs of row 799     that bank at each stage (section 4.3).
+                    were still in the pipeline and used the
+                    next plane's values.
+   DR-2   high      A core reset after three pose words, or an  ``pose_last`` marks h7, and an update of    ``core_reset``,
+                    update abandoned after five, left the       any other length is dropped and counted in  ``source_faults``,
+                    intake counting the tracker's remaining     ``POSE_ERRORS`` (section 5.2). The reset    ``pose_replace``
+                    words as a new update, so every later pose  rule of the first fix was removed by
+                    was misaligned.                             DR-16.
+   DR-3   high      With a 24-row displacement, runs near the   A row outside 0 to 799 never enables a      ``envelope``,
+                    top and bottom of a plane read rows         read, and global row s is written only      ``out_of_envelope``
+                    outside 0 to 799. Their slots alias rows    after every lane has retired row s - 39.
+                    that the distributor may be writing for     The window wrapper asserts the rule in
+                    the next plane, so a read and a write met   every cycle (sections 3.5 and 3.6).
+                    on one SRAM address in one cycle.
+   DR-4   high      A row limit sent as a 6-bit slot count      Plane-relative row counts from 0 to 800     ``workload``,
+                    wraps, because written and needed rows      with a plane parity bit on the row          ``late_source``
+                    differ by -27 to +37 across a plane         interface (sections 3.6 and 4.2).
+                    boundary. Rows 794 to 799 then stalled for
+                    good, or row 0 read unwritten slots at
+                    start-up.
+   DR-5   high      At 62% a 3,050 x 420 um lane leaves 20.6    Strip SRAMs upright at R90 and R270 and an  floorplan check on the
+                    um2 a cell for 27,000 cells, against about  east region of 340 um. The floorplan is     placed lane and top, top
+                    22.3 um2 for a lane with 20% scan flops,    re-derived from the trial synthesis with    still over its ceiling
+                    while the east region was under 20% used.   scan (section 8), which at W = 8 (section
+                                                                10) gives a die of about 6.0 mm2.
+   DR-6   medium    With the pending and ready buffers used as  The newest complete update replaces an      ``pose_replace``
+                    a queue, a tracker slightly faster than     unused ready one, counted in
+                    the planes filled both, and every later     ``POSE_REPLACED`` (section 5.2).
+                    plane used a pose about one plane (16,000
+                    cycles) old.
+   DR-7   medium    A strip pair refills only after its last    No change to the design. Each serializer    ``workload``,
+                    strip has drained. A serializer that takes  must take a strip within 25 x 320 / W       ``backpressure``
+                    a word every other cycle stretches a plane  cycles less about 40, a requirement on the
+                    beyond the 16,160 cycles that the           chip given with its formula in the
+                    throughput goal allows at W = 16.           integration notes (section 5.4).
+   DR-8   medium    The run credit came from the east region    Every lane pin sits on the edge that faces  pin sides by the floorplan
+                    to a west-edge pin, and retired rows and    its partner, and round trips run inside     check on both levels. Flat
+                    status made in the lane's east part were    the lane in counted register stages         timing not run yet
+                    needed in the west region. Each became a    (sections 4.2 and 4.3).
+                    top net of over 3 mm in the 30 um
+                    channels.
+   DR-9   medium    An APB reset, or a write of the fill        Configuration is staged in the ``clk``      ``registers``,
+                    value, changed the lanes' ``cfg_`` inputs   domain ahead of use and copied at each      ``apb_reset``,
+                    during a plane and asynchronously to        plane start, and the fill value travels in  ``core_reset``
+                    ``clk``.                                    the lane's bank (sections 5.1 and 4.3, as
+                                                                revised by DR-15 and DR-17).
+   DR-10  medium    During a core reset APB still accepted      A synchronized core-in-reset flag.          ``core_reset``,
+                    reads of core-side counters, and the        Core-side accesses complete in their first  ``apb_reset``
+                    request and acknowledge crossing could      access cycle with ``apb_pslverr`` and read
+                    hold ``apb_pready`` low for good.           0, and one caught by the reset completes
+                                                                within three ``pclk`` cycles (section
+                                                                2.1).
+   DR-11  medium    Sign-off's utilization counts macros, and   Utilization is standard-cell area over      floorplan check on the
+                    at the top the lanes, so 62% of standard    free area, measured by the project's        placed lane and top
+                    cells reads about 73% in a lane and 85% at  script, with sign-off's figure reported
+                    the top. Holding sign-off's figure to 62%   beside it (section 8).
+                    would need a 7.9 mm2 die.
+   DR-12  medium    The two-port SRAM's clock-to-output is      The read register sits at the DOUT pins     routed lane timing at the
+                    5.26 to 5.57 ns at the slow corner. With    and the SRAM clock pins are clocked about   slow corner, not run yet
+                    5% OCV, setup and 0.2 ns uncertainty about  1 ns early (section 8).
+                    0.3 ns remains for the wire to the read
+                    register.
+   DR-13  low       The first strip word of a plane leaves      The end event is the last of the four       ``latency``
+                    only after a strip fills, so the 32-cycle   quarters' first strip writes of the plane,
+                    latency could not be seen at the ports.     captured in ``LATENCY``, and the table has
+                    The latency table had no cycle for the run  a run issue row (sections 6 and 7).
+                    issue decision.
+   DR-14  high      A pose outside the envelope read window     No read of rows outside y - 25 to y + 26    ``out_of_envelope``
+                    slots that were stale or being written.     or of columns outside the lane's 512. Such
+                    With a 30-row shift output row 100 samples  samples take the fill value and add to the
+                    row 130, whose slot may hold row 66 or be   clamp count (section 3.4, rules 2 and 3).
+                    written in that cycle, and a column shift
+                    above 96 wrapped the word address.
+   DR-15  high      A configuration handshake at plane start,   Configuration is staged ahead of time,      ``latency``,
+                    two ``pclk`` synchronizer stages and a      copied in one cycle at plane start, and     ``apb_reset``,
+                    return, cost 5 to 9 cycles and broke the    the staged enable decides whether a plane   ``registers``
+                    latency bound. A held APB reset or a        may start (section 5.1).
+                    stopped ``pclk`` blocked planes, and a
+                    copied enable of 0 was never replaced.
+   DR-16  medium    The rule that dropped words up to the next  The rule is deleted. The length check       ``core_reset``
+                    ``pose_last`` after a core reset discarded  alone restores alignment after a cut
+                    the first complete update after every       update (section 5.2).
+                    reset, so a tracker that waits for a plane
+                    start could wait for ever.
+   DR-17  medium    The last runs of a plane used the next      ``cfg_fill`` is written into the lane's     ``registers``
+                    plane's fill value, because the fill came   bank with ``coef_valid`` (section 4.3).
+                    on ``cfg_`` inputs outside the per-plane
+                    banks.
+   DR-18  low       The latency table had no row for the runs   A word-assembly row. The total is 31        ``latency``
+                    that fill the first 32-bit strip word. W =  cycles at W = 8 and 10, with 1 in reserve,
+                    16 needs two runs a word, and W = 8 and 10  and 29 at W = 16 (section 7).
+                    need four.
+   =====  ========  ==========================================  ==========================================  ==========================
+
+The floorplan check is ``scripts/check_floorplan.py``. Its results on the
+placed levels, the placed timing and the later routed and flat timing runs
+are recorded in ``runs/``. Run names in code type are runs of the top-level
+testbench.
+
+3. Coverage
+===========
+
+The findings are not yet all covered. These gaps are known:
+
+* No testbench run record is in ``runs/`` yet, so the table names the run
+  that covers each finding but does not yet show its result.
+* DR-5 is open at the top. At W = 8 the floorplan derivation in ``runs/``
+  gives a die of about 6.0 mm2, and the placed lane passes every item of the
+  floorplan check. The placed top's own area is over the check's ceiling of
+  70% after placement repairs, and a trial with a wider west region stayed
+  within 7.0 mm2.
+* DR-8 is covered for pin sides only. The credit and row paths are timed on
+  placement estimates with ideal clocks, and the flat timing run across both
+  levels with extracted parasitics has not been made.
+* DR-12 has no covering run yet, because the lane has not been routed. On
+  placement estimates with ideal clocks the placed lane's worst paths are
+  its SRAM reads, as the floorplan derivation records.
+* DR-7 has no fix in the design. The backpressure run drives the strip buses
+  ready at random in its first plane and one cycle in two after it. That pace
+  is within the limit at W = 8, so no run shows a plane slowed by a slow
+  serializer.
+* For DR-6, a plane start and a pose commit in the same cycle cannot be
+  placed from the ports, so no run covers that rule of section 5.2.
+* For DR-15, no run holds the APB reset across a plane start or stops
+  ``pclk``. The ``apb_reset`` run covers an APB reset within one plane.
+* The window wrapper's assertion for DR-3 and DR-14 is checked in simulation
+  only.
