@@ -1305,9 +1305,9 @@ module pwu_tb;
     gap_max     = 12;
     pause_min   = 480;
     pause_max   = 500;
-    start_traffic(0, 2);
-    wait_words(2 * PLANE_WORDS);
-    final_checks(2, 2, 0, 0, 0, 0, 2);
+    start_traffic(0, 3);
+    wait_words(3 * PLANE_WORDS);
+    final_checks(3, 3, 0, 0, 0, 0, 3);
   endtask
 
   // Three updates in one plane, then a short update
@@ -1379,6 +1379,22 @@ module pwu_tb;
     check_read("CLAMP3", REG_CLAMP0 + 12'hC, 32'h0000_FFFF, 32'h0);
     check_read("CTRL", REG_CTRL, 32'h3, 32'h0);
 
+    // Core reset with CTRL.enable cleared while it lasts
+    ctrl_write({30'd0, plane_fill(0), 1'b1});
+    repeat (10) @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    ctrl_write({30'd0, plane_fill(0), 1'b0});
+    check_read("CTRL", REG_CTRL, 32'h3, ctrl_value);
+
+    // pclk is slowed around the release so that the pose below commits
+    // before the configuration sent after the reset can reach the core. A
+    // start from the configuration staged before the reset then shows.
+    pclk_period_ns = 100.0;
+    repeat (3) @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+
     // Pose held while disabled, then the plane starts without a source
     traffic_first = 0;
     traffic_count = 2;
@@ -1386,6 +1402,8 @@ module pwu_tb;
     expect_planes(0, 2);
     pose_update(0);
     repeat (20) @(posedge clk);
+    repeat (6) @(posedge pclk);
+    pclk_period_ns = 20.0;
     check_read("POSES", REG_POSES, 32'hFFFF_FFFF, 32'd1);
     check_read("STATUS", REG_STATUS, 32'hF, {28'd0, STATUS_STAGED | STATUS_POSE_READY});
     check_read("PLANES", REG_PLANES, 32'hFFFF_FFFF, 32'd0);
@@ -1464,7 +1482,7 @@ module pwu_tb;
       "backpressure":    begin case_name = "backpressure";    planes_needed = 3;  end
       "source_faults":   begin case_name = "source_faults";   planes_needed = 3;  end
       "envelope":        begin case_name = "envelope";        planes_needed = 8;  end
-      "out_of_envelope": begin case_name = "out_of_envelope"; planes_needed = 2;  end
+      "out_of_envelope": begin case_name = "out_of_envelope"; planes_needed = 3;  end
       "pose_replace":    begin case_name = "pose_replace";    planes_needed = 3;  end
       "registers":       begin case_name = "fill_change";     planes_needed = 2;  end
       "late_source":     begin case_name = "late_source";     planes_needed = 2;  end

@@ -140,23 +140,31 @@ def case_backpressure(generator, width):
 
 
 def visible_pose(generator, width, seed, faults):
-    """A mild warp under which every short row of `faults` changes some strip words."""
+    """A mild warp under which every short row of `faults` changes some strip words,
+    and which samples the last source row at least 150 times when a long row ends
+    the plane."""
+    last_long = any(fault.kind == model.LONG_ROW and fault.row == model.ROWS - 1 for fault in faults)
     for _ in range(50):
         geometry = mild_pose(generator, width)
         words = model.pose_words(**geometry)
-        clean = model.warp_plane(words, seed, 0, (), width).quarters
-        if all(np.any(model.warp_plane(words, seed, 0, [fault], width).quarters != clean)
-               for fault in faults if fault.kind == model.SHORT_ROW):
+        result = model.warp_plane(words, seed, 0, (), width)
+        clean = result.quarters
+        last_read = np.count_nonzero((result.samples.rule == 5) & (result.samples.row == model.ROWS - 1)) >= 150
+        if (last_read or not last_long) and all(
+                np.any(model.warp_plane(words, seed, 0, [fault], width).quarters != clean)
+                for fault in faults if fault.kind == model.SHORT_ROW):
             return geometry
-    raise RuntimeError("no pose shows the short rows")
+    raise RuntimeError("no pose shows the short rows and the last row")
 
 
 def case_source_faults(generator, width):
     seed_list = seeds(generator, 3)
     faults = [
+        Fault(model.SHORT_ROW, plane=0, row=0, beat=0),
         Fault(model.SHORT_ROW, plane=0, row=100, beat=5),
         Fault(model.LONG_ROW, plane=0, row=300, count=3),
         Fault(model.INNER_USER, plane=0, row=500, beat=7),
+        Fault(model.LONG_ROW, plane=0, row=799, count=4),
         Fault(model.MISSING_USER, plane=1, row=0, count=45),
         Fault(model.SHORT_ROW, plane=1, row=799, beat=0),
         Fault(model.LONG_ROW, plane=2, row=0, count=20),
@@ -169,11 +177,15 @@ def case_source_faults(generator, width):
                        index % 2))
     text = ("Three mild warps whose source stream carries framing faults. Short rows\n"
             "leave zero beats for the rest of the row, the other faults leave the image\n"
-            "unchanged. The 45 beats before plane 1 are not a whole number of rows,\n"
-            "the short row of plane 1 is its last row, and the long row of plane 2 is\n"
-            "its first row with a full row's worth of extra beats. Each pose samples\n"
-            "the rows of its plane's short rows, so every short row changes some strip\n"
-            "words. SRC_ERRORS must count 7.")
+            "unchanged. Plane 0 begins with a one-beat row, whose only beat has both\n"
+            "src_tuser and src_tlast, and ends with a long row, whose dropped tail runs\n"
+            "into the wait for plane 1. The 45 beats before plane 1 are not a whole\n"
+            "number of rows, the short row of plane 1 is its last row, and the long row\n"
+            "of plane 2 is its first row with a full row's worth of extra beats. Each\n"
+            "pose samples the rows of its plane's short rows, so every short row\n"
+            "changes some strip words, and plane 0's pose samples row 799, so that\n"
+            "beats written into it after its long row would show. SRC_ERRORS must\n"
+            "count 9.")
     return text, planes, faults
 
 
@@ -207,12 +219,21 @@ def case_envelope(generator, width):
 
 
 def case_out_of_envelope(generator, width):
-    first, second = seeds(generator, 2)
-    planes = [(first, dict(shift=(0.0, 30.0)), 1), (second, dict(shift=(120.0, 0.0)), 0)]
+    first, second, third = seeds(generator, 3)
+
+    # The strongest perspective that h6 and h7 can hold, about pixel (0, 0)
+    tilt = dict(centre=(0.0, 0.0), perspective=(-2.0 ** -9, 2.0 ** -9 - 2.0 ** -40))
+    planes = [(first, dict(shift=(0.0, 30.0)), 1), (second, dict(shift=(120.0, 0.0)), 0),
+              (third, dict(shift=(700.0, 200.0), **tilt), 1)]
     text = ("Poses beyond the envelope. Plane 0 moves the source by 30 rows, so every\n"
             "sample inside the image breaks rule 3. Plane 1 moves it by 120 columns, so\n"
             "the last 24 columns of lanes 0 to 2 break rule 2. Both give clamped\n"
-            "samples with the fill value.")
+            "samples with the fill value. Plane 2 moves the source by 700 columns and\n"
+            "200 rows with h6 = -2^-9 and h7 close to +2^-9, so that D runs from about\n"
+            "-1.5 to 2.6 and is clamped at both ends of the reciprocal's range. Most\n"
+            "run bounds on the image, window and near rows then lie beyond their 8-bit\n"
+            "limits, lane 1 samples across column 1279, and most samples are clamped or\n"
+            "off the image.")
     return text, planes, []
 
 
