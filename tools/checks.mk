@@ -1,0 +1,261 @@
+# ----------------------------------------------------------------------------
+# checks.mk    scan, reset, flat timing and serializer drain checks
+# ----------------------------------------------------------------------------
+
+CHECK_DIR       := build/checks
+CHECK_SIM       ?= poppy sim
+CHECK_SIM_FLAGS ?= -DFUNCTIONAL --threads 4
+CHECK_GATE_FLAGS := -nospecify
+LAYOUT_TOOL     ?= laypnr
+FLAT_TOOL       ?= sta
+CHECK_THREADS   ?= 4
+PYTHON          ?= python3
+
+CHECK_KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_CELLS     := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECK_SRAMS     := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+CHECK_RTL       := rtl/pwu_pkg.sv $(filter-out rtl/pwu_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                   tb/cells/sg13g2_slgcp_1.sv
+CHECK_RUN_WIDTH := $(shell sed -n 's/.*RUN_WIDTH *= *\([0-9]*\);.*/\1/p' rtl/pwu_pkg.sv | head -1)
+
+# check_sim FILE_LIST TOP FLAGS LOG WORD: runs one bench, keeps its log and
+# passes only on exit 0 and a closing "WORD PASS" line
+define check_sim
+$(CHECK_SIM) -f $(1) --top $(2) $(CHECK_SIM_FLAGS) $(3) > $(4) 2>&1; status=$$?; \
+  grep -E '^(CHAIN|OUTPUT|XCHECK|SCAN|INFO)' $(4) | grep -v ' known$$' | tail -40; \
+  test $$status -eq 0 && grep -q '^$(5) PASS' $(4)
+endef
+
+# check_fails: the same run, which must fail
+define check_fails
+$(CHECK_SIM) -f $(1) --top $(2) $(CHECK_SIM_FLAGS) $(3) > $(4) 2>&1; status=$$?; \
+  grep -E '^(CHAIN|XCHECK|SCAN)' $(4) | grep -v 'PASS$$' | tail -12; \
+  if [ $$status -ne 0 ] && grep -q '^$(5) FAIL' $(4); then echo "fault seen, as it must be"; \
+  else echo "the seeded fault was not seen"; exit 1; fi
+endef
+
+# ============================================================================
+# Netlists and parasitics of the placed levels
+# ============================================================================
+
+# No rule here names a layout or synthesis product as a prerequisite, so
+# that a check never starts those runs. The recipes test their inputs.
+.PHONY: checks-always
+checks-always:
+
+# need FILE...: fails when an input is missing
+need = for file in $(1); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
+
+# The placed netlist and its estimated parasitics come from one session of
+# the router on the stage database, and the chain report is copied beside
+# them. They are written again when the database is newer.
+CHECK_PLACED := $(CHECK_DIR)/placed/lane/pwu_lane.v $(CHECK_DIR)/placed/top/pwu_top.v
+
+$(CHECK_PLACED): $(CHECK_DIR)/placed/%.v: checks-always
+	@$(eval level := $(firstword $(subst /, ,$*)))
+	@$(call need,build/$(level)/6_detail_place.odb build/$(level)/scan_chains.rpt)
+	@if [ ! -f $@ ] || [ build/$(level)/6_detail_place.odb -nt $@ ]; then \
+	  mkdir -p $(@D) && cp build/$(level)/scan_chains.rpt $(@D)/scan_chains.rpt && \
+	  echo "writing the placed netlist and parasitics of $(level)" && \
+	  FLOW_LEVEL=$(level) FLOW_BUILD=build/$(level) FLOW_THREADS=$(CHECK_THREADS) FLOW_CORNER= FLOW_NETLIST= \
+	  CHECK_NETLIST=$@ CHECK_SPEF=$(@D)/pwu_$(level).spef \
+	  $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(CHECK_THREADS) scripts/write_placed.tcl \
+	  > $(@D)/write.log 2>&1 || { tail -20 $(@D)/write.log; rm -f $@; exit 1; }; \
+	fi
+
+# Routed netlists once the layout has written them, else the placed ones
+SCAN_LANE_NETLIST ?= $(firstword $(wildcard build/lane/final.v) $(CHECK_DIR)/placed/lane/pwu_lane.v)
+SCAN_TOP_NETLIST  ?= $(firstword $(wildcard build/top/final.v) $(CHECK_DIR)/placed/top/pwu_top.v)
+SCAN_LANE_REPORT  ?= $(if $(wildcard build/lane/final.v),build/lane/scan_chains.rpt,$(CHECK_DIR)/placed/lane/scan_chains.rpt)
+SCAN_TOP_REPORT   ?= $(if $(wildcard build/top/final.v),build/top/scan_chains.rpt,$(CHECK_DIR)/placed/top/scan_chains.rpt)
+
+# ============================================================================
+# Scan flush
+# ============================================================================
+
+SCAN_DIR := $(CHECK_DIR)/scan
+
+.PHONY: scan-flush scan-flush-lane scan-flush-top scan-flush-broken
+
+scan-flush: scan-flush-lane scan-flush-top
+
+$(SCAN_DIR)/lane/chains.txt: $(filter $(CHECK_DIR)/%,$(SCAN_LANE_NETLIST)) checks-always
+	@$(call need,$(SCAN_LANE_NETLIST) $(SCAN_LANE_REPORT))
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_flush.py table --level lane --lane-report $(SCAN_LANE_REPORT) \
+	  --lane-netlist $(SCAN_LANE_NETLIST) -o $@
+
+$(SCAN_DIR)/top/chains.txt: $(filter $(CHECK_DIR)/%,$(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST)) checks-always
+	@$(call need,$(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_LANE_REPORT) $(SCAN_TOP_REPORT))
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_flush.py table --level top --lane-report $(SCAN_LANE_REPORT) \
+	  --lane-netlist $(SCAN_LANE_NETLIST) --top-report $(SCAN_TOP_REPORT) \
+	  --top-netlist $(SCAN_TOP_NETLIST) -o $@
+
+scan-flush-lane: $(SCAN_DIR)/lane/chains.txt tests/scan/scan_flush_tb.sv
+	@echo "scan flush of $(SCAN_LANE_NETLIST)"
+	@printf '%s\n' $(CHECK_CELLS) $(CHECK_SRAMS) $(SCAN_LANE_NETLIST) tests/scan/scan_flush_tb.sv > $(SCAN_DIR)/lane/files.f
+	@$(call check_sim,$(SCAN_DIR)/lane/files.f,scan_flush_tb,$(CHECK_GATE_FLAGS) +chains=$<,$(SCAN_DIR)/lane/flush.log,SCAN)
+
+scan-flush-top: $(SCAN_DIR)/top/chains.txt tests/scan/scan_flush_tb.sv
+	@echo "scan flush of $(SCAN_TOP_NETLIST) with lanes from $(SCAN_LANE_NETLIST)"
+	@printf '%s\n' $(CHECK_CELLS) $(CHECK_SRAMS) $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) \
+	  tests/scan/scan_flush_tb.sv > $(SCAN_DIR)/top/files.f
+	@$(call check_sim,$(SCAN_DIR)/top/files.f,scan_flush_tb,$(CHECK_GATE_FLAGS) -DSCAN_TOP +chains=$<,$(SCAN_DIR)/top/flush.log,SCAN)
+
+# Copies with one chain cut and two chains crossed at equal depth, each of
+# which the flush must reject
+scan-flush-broken: $(SCAN_DIR)/lane/chains.txt $(SCAN_DIR)/top/chains.txt
+	$(PYTHON) scripts/scan_flush.py break --netlist $(SCAN_LANE_NETLIST) --report $(SCAN_LANE_REPORT) \
+	  --mode cut --chains 2 2 --depth 247 -o $(SCAN_DIR)/lane/cut.v
+	@printf '%s\n' $(CHECK_CELLS) $(CHECK_SRAMS) $(SCAN_DIR)/lane/cut.v tests/scan/scan_flush_tb.sv > $(SCAN_DIR)/lane/cut.f
+	@$(call check_fails,$(SCAN_DIR)/lane/cut.f,scan_flush_tb,$(CHECK_GATE_FLAGS) +chains=$(SCAN_DIR)/lane/chains.txt,$(SCAN_DIR)/lane/cut.log,SCAN)
+	$(PYTHON) scripts/scan_flush.py break --netlist $(SCAN_LANE_NETLIST) --report $(SCAN_LANE_REPORT) \
+	  --mode swap --chains 1 3 --depth 300 -o $(SCAN_DIR)/lane/swap.v
+	@printf '%s\n' $(CHECK_CELLS) $(CHECK_SRAMS) $(SCAN_DIR)/lane/swap.v tests/scan/scan_flush_tb.sv > $(SCAN_DIR)/lane/swap.f
+	@$(call check_fails,$(SCAN_DIR)/lane/swap.f,scan_flush_tb,$(CHECK_GATE_FLAGS) +chains=$(SCAN_DIR)/lane/chains.txt,$(SCAN_DIR)/lane/swap.log,SCAN)
+	$(PYTHON) scripts/scan_flush.py break --netlist $(SCAN_TOP_NETLIST) --report $(SCAN_TOP_REPORT) \
+	  --mode swap --chains 20 21 --depth 600 -o $(SCAN_DIR)/top/swap.v
+	@printf '%s\n' $(CHECK_CELLS) $(CHECK_SRAMS) $(SCAN_LANE_NETLIST) $(SCAN_DIR)/top/swap.v \
+	  tests/scan/scan_flush_tb.sv > $(SCAN_DIR)/top/swap.f
+	@$(call check_fails,$(SCAN_DIR)/top/swap.f,scan_flush_tb,$(CHECK_GATE_FLAGS) -DSCAN_TOP +chains=$(SCAN_DIR)/top/chains.txt,$(SCAN_DIR)/top/swap.log,SCAN)
+
+# ============================================================================
+# Reset X-check
+# ============================================================================
+
+XCHECK_DIR          := $(CHECK_DIR)/xcheck
+XCHECK_LANE_NETLIST ?= build/synth/pwu_lane/synth.v
+XCHECK_TOP_NETLIST  ?= build/synth/pwu_top/synth.v
+XCHECK_BENCH        := tests/xcheck/reset_xcheck_tb.sv
+XCHECK_FLAGS        := -DXCHECK_RUN_WIDTH=$(CHECK_RUN_WIDTH)
+
+.PHONY: xcheck xcheck-lane xcheck-top xcheck-lane-rtl xcheck-top-rtl xcheck-broken
+
+xcheck: xcheck-lane xcheck-top xcheck-lane-rtl xcheck-top-rtl
+
+xcheck-lane:
+	@$(call need,$(XCHECK_LANE_NETLIST))
+	@mkdir -p $(XCHECK_DIR)/lane
+	@echo "reset X-check of $(XCHECK_LANE_NETLIST)"
+	@printf '%s\n' $(CHECK_CELLS) $(CHECK_SRAMS) $(XCHECK_LANE_NETLIST) $(XCHECK_BENCH) > $(XCHECK_DIR)/lane/files.f
+	@$(call check_sim,$(XCHECK_DIR)/lane/files.f,reset_xcheck_tb,$(CHECK_GATE_FLAGS) $(XCHECK_FLAGS),$(XCHECK_DIR)/lane/xcheck.log,XCHECK)
+
+xcheck-top:
+	@$(call need,$(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST))
+	@mkdir -p $(XCHECK_DIR)/top
+	@echo "reset X-check of $(XCHECK_TOP_NETLIST) with lanes from $(XCHECK_LANE_NETLIST)"
+	@printf '%s\n' $(CHECK_CELLS) $(CHECK_SRAMS) $(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST) \
+	  $(XCHECK_BENCH) > $(XCHECK_DIR)/top/files.f
+	@$(call check_sim,$(XCHECK_DIR)/top/files.f,reset_xcheck_tb,$(CHECK_GATE_FLAGS) $(XCHECK_FLAGS) -DXCHECK_TOP,$(XCHECK_DIR)/top/xcheck.log,XCHECK)
+
+xcheck-lane-rtl:
+	@mkdir -p $(XCHECK_DIR)/lane_rtl
+	@echo "reset X-check of the lane RTL"
+	@printf '%s\n' $(CHECK_SRAMS) $(CHECK_RTL) $(XCHECK_BENCH) > $(XCHECK_DIR)/lane_rtl/files.f
+	@$(call check_sim,$(XCHECK_DIR)/lane_rtl/files.f,reset_xcheck_tb,$(XCHECK_FLAGS),$(XCHECK_DIR)/lane_rtl/xcheck.log,XCHECK)
+
+xcheck-top-rtl:
+	@mkdir -p $(XCHECK_DIR)/top_rtl
+	@echo "reset X-check of the top RTL"
+	@printf '%s\n' $(CHECK_SRAMS) $(CHECK_RTL) $(XCHECK_BENCH) > $(XCHECK_DIR)/top_rtl/files.f
+	@$(call check_sim,$(XCHECK_DIR)/top_rtl/files.f,reset_xcheck_tb,$(XCHECK_FLAGS) -DXCHECK_TOP,$(XCHECK_DIR)/top_rtl/xcheck.log,XCHECK)
+
+# Copies with one register's reset tied off, which the check must reject
+xcheck-broken:
+	@$(call need,$(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST))
+	@mkdir -p $(XCHECK_DIR)/lane $(XCHECK_DIR)/top
+	$(PYTHON) scripts/reset_xcheck.py --netlist $(XCHECK_LANE_NETLIST) --port coef_ready -o $(XCHECK_DIR)/lane/broken.v
+	@printf '%s\n' $(CHECK_CELLS) $(CHECK_SRAMS) $(XCHECK_DIR)/lane/broken.v $(XCHECK_BENCH) > $(XCHECK_DIR)/lane/broken.f
+	@$(call check_fails,$(XCHECK_DIR)/lane/broken.f,reset_xcheck_tb,$(CHECK_GATE_FLAGS) $(XCHECK_FLAGS),$(XCHECK_DIR)/lane/broken.log,XCHECK)
+	$(PYTHON) scripts/reset_xcheck.py --netlist $(XCHECK_TOP_NETLIST) --instance 'u_src_intake.mode[0]$$_DFF_PP0_' \
+	  -o $(XCHECK_DIR)/top/broken.v
+	@printf '%s\n' $(CHECK_CELLS) $(CHECK_SRAMS) $(XCHECK_LANE_NETLIST) $(XCHECK_DIR)/top/broken.v \
+	  $(XCHECK_BENCH) > $(XCHECK_DIR)/top/broken.f
+	@$(call check_fails,$(XCHECK_DIR)/top/broken.f,reset_xcheck_tb,$(CHECK_GATE_FLAGS) $(XCHECK_FLAGS) -DXCHECK_TOP,$(XCHECK_DIR)/top/broken.log,XCHECK)
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+FLAT_DIR     := $(CHECK_DIR)/flat
+FLAT_CORNERS := slow fast
+
+# Routed: each level's final netlist and its extracted parasitics at the
+# corner, with clocks propagated. Placed: the estimates, with ideal clocks.
+# The flat run uses the open timer: the router's own timer, given the two
+# netlists and a lane SPEF under -path, gave lane cells up to 50% more
+# delay than alone on the same parasitics (see the flat timing record).
+FLAT_STAGE ?= $(if $(and $(wildcard build/lane/final.v),$(wildcard build/top/final.v)),routed,placed)
+ifeq ($(FLAT_STAGE),routed)
+FLAT_LANE_NETLIST ?= build/lane/final.v
+FLAT_TOP_NETLIST  ?= build/top/final.v
+FLAT_LANE_SPEF    ?= build/lane/final_$(1).spef
+FLAT_TOP_SPEF     ?= build/top/final_$(1).spef
+FLAT_PROPAGATED   := 1
+else
+FLAT_LANE_NETLIST ?= $(CHECK_DIR)/placed/lane/pwu_lane.v
+FLAT_TOP_NETLIST  ?= $(CHECK_DIR)/placed/top/pwu_top.v
+FLAT_LANE_SPEF    ?= $(CHECK_DIR)/placed/lane/pwu_lane.spef
+FLAT_TOP_SPEF     ?= $(CHECK_DIR)/placed/top/pwu_top.spef
+FLAT_PROPAGATED   := 0
+endif
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CORNERS))
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
+	$(PYTHON) scripts/flat_timing.py $(foreach c,$(FLAT_CORNERS),--corner $(c)=$(FLAT_DIR)/$(FLAT_STAGE)_$(c)) \
+	  --budgets signoff/pwu_lane.toml --lane-sdc constraints/pwu_lane.func.sdc \
+	  -o $(FLAT_DIR)/$(FLAT_STAGE)_report.txt
+
+$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: $(filter $(CHECK_DIR)/%,$(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST))
+	@$(call need,$(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST) $(call FLAT_LANE_SPEF,$*) $(call FLAT_TOP_SPEF,$*))
+	@mkdir -p $(FLAT_DIR)/$(FLAT_STAGE)_$*
+	@echo "flat timing, $(FLAT_STAGE), corner $*"
+	@FLAT_CORNER=$* FLAT_OUT=$(FLAT_DIR)/$(FLAT_STAGE)_$* FLAT_THREADS=$(CHECK_THREADS) \
+	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_LANE_SPEF=$(call FLAT_LANE_SPEF,$*) FLAT_TOP_SPEF=$(call FLAT_TOP_SPEF,$*) \
+	  FLAT_PROPAGATED=$(FLAT_PROPAGATED) \
+	  $(FLAT_TOOL) -no_init -no_splash -exit scripts/flat_timing.tcl \
+	  > $(FLAT_DIR)/$(FLAT_STAGE)_$*/run.log 2>&1 || (tail -20 $(FLAT_DIR)/$(FLAT_STAGE)_$*/run.log; exit 1)
+
+# ============================================================================
+# Serializer drain
+# ============================================================================
+
+# The top-level testbench with every strip bus paced. Each entry is
+# READY/PACE, ready in READY of every PACE cycles. 25/96 drains a strip's
+# 250 words in 960 cycles, the rate that the integration notes ask for, and
+# its plane period must stay within DRAIN_SLACK of the full-rate one. The
+# period moves by a few cycles with the phase of the pacing, and one lost
+# cycle a strip would add 32.
+DRAIN_DIR    := $(CHECK_DIR)/drain
+DRAIN_PACES  ?= 1/1 1/2 1/3 25/96 127/500 253/1000 1/4 6/25 1/5 1/8
+DRAIN_NEEDED := 25/96
+DRAIN_SLACK  := 8
+DRAIN_SOURCES = $(CHECK_SRAMS) $(CHECK_RTL) $(sort $(wildcard tb/pwu_tb_*.sv)) tb/pwu_tb.sv \
+                tests/drain/pwu_drain_tb.sv
+
+.PHONY: serializer-drain
+
+serializer-drain:
+	@mkdir -p $(DRAIN_DIR)
+	@printf '%s\n' $(DRAIN_SOURCES) > $(DRAIN_DIR)/files.f
+	@printf '%-10s %8s %14s %10s  %s\n' pace duty plane_cycles cycles verdict | tee $(DRAIN_DIR)/drain.txt
+	@for pace in $(DRAIN_PACES); do \
+	  ready=$${pace%/*}; cycles=$${pace#*/}; log=$(DRAIN_DIR)/workload_$${ready}_$${cycles}.log; \
+	  $(CHECK_SIM) -f $(DRAIN_DIR)/files.f --top pwu_drain_tb $(CHECK_SIM_FLAGS) +test=workload \
+	    +period_ns=6.45 +ready_cycles=$$ready +pace_cycles=$$cycles > $$log 2>&1; \
+	  printf '%-10s %8s %14s %10s  %s\n' $$pace "$$(sed -n 's/^FIGURE serializer_duty //p' $$log)" \
+	    "$$(sed -n 's/^FIGURE plane_cycles //p' $$log)" "$$(sed -n 's/^FIGURE cycles //p' $$log)" \
+	    "$$(grep -E '^BENCH' $$log | tail -1)"; \
+	done | tee -a $(DRAIN_DIR)/drain.txt
+	@full=$$(awk '$$1 == "1/1" {print $$3}' $(DRAIN_DIR)/drain.txt); \
+	needed=$$(awk '$$1 == "$(DRAIN_NEEDED)" {print $$3}' $(DRAIN_DIR)/drain.txt); \
+	failed=$$(grep -c -v -E 'BENCH PASS$$|^pace ' $(DRAIN_DIR)/drain.txt); \
+	echo "full rate $$full cycles, at $(DRAIN_NEEDED) $$needed cycles, $$failed runs without BENCH PASS"; \
+	test -n "$$full" && test -n "$$needed" && test $$needed -le $$((full + $(DRAIN_SLACK))) && test $$failed -eq 0
