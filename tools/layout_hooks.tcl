@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# layout_hooks.tcl    laypnr options for the layout stages
+# ----------------------------------------------------------------------------
+
+# Extra options of laypnr's own for each step, from the level's settings
+proc tool_options {step} {
+  switch $step {
+    cts {
+      return [list -max_skew $::cts_max_skew]
+    }
+    default {
+      return {}
+    }
+  }
+}
+
+# Extra commands of laypnr's own at named points of a stage
+proc tool_step {step} {
+  switch $step {
+    wire_model {
+      # Estimates from the platform's wire values alone read 40% less wire
+      # capacitance than extraction; with the rules they foretell it
+      set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+    }
+  }
+}
