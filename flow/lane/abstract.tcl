@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] .. common load.tcl]
 
-open_stage 6_detail_place
+read_db $build_dir/final.odb
 
 # Every layer the lane uses is closed over its whole outline, so the top
 # routes around it and meets only the pins

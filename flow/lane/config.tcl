@@ -60,3 +60,52 @@ set scan_enable_port     scan_en
 set signal_layers        Metal2-Metal5
 set place_density        0.70
 set place_timing_driven  1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_port           clk
+set port_buffer_reach    20
+set cts_cluster_size     8
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer      sg13g2_buf_16
+set cts_max_skew         0.20
+
+# No buffer distance. A cap of 151 to 200 um cut the 2.9 mm trunk into 17
+# to 24 levels and added 1 ns of insertion, which the top would repeat.
+set cts_buffer_distance  {}
+
+# The window SRAMs' clock-to-output is 5.26 to 5.57 ns at the slow corner,
+# so their clock gates hang on a branch of their own that leaves the clock
+# port ahead of the register tree and reaches the SRAM channel early
+set early_clock_gates    {u_win_mem.u_ram_*_gate.u_cell}
+set early_clock_buffer   sg13g2_buf_16
+set early_clock_stage    550
+
+# The read register behind the SRAMs' outputs is clocked one buffer late
+set late_clock_registers {u_win_mem.rd_data*}
+set late_clock_buffer    sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Hold into the SRAMs needs 0.10 ns to stay met once routed
+set setup_margin         0.05
+set route_setup_margin   0.05
+set hold_margin          0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back on each layer at global routing. Metal2 carries the
+# cells' pin access and crowds first. The horizontal layers give up less,
+# because the east-west traffic through the SRAM channel overflowed at 0.50
+# on Metal3 and 0.15 on Metal5.
+set route_adjustments    {Metal2 0.65 Metal3 0.25 Metal4 0.15 Metal5 0.05}
+set antenna_cell         sg13g2_antennanp
+set antenna_margin       10
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations     64

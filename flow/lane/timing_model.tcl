@@ -4,27 +4,16 @@
 
 source [file join [file dirname [info script]] .. common load.tcl]
 
-read_db $build_dir/6_detail_place.odb
+read_db $build_dir/final.odb
 
-# The model is written from a copy of the constraints without
-# set_driving_cell. With it, the clock port's driver counts into every arc,
-# and the top would count it again.
-set model_dir $build_dir/model
-file mkdir $model_dir
-foreach name [list $design.func.sdc $design.ports.sdc] {
-  set source [open constraints/$name r]
-  set target [open $model_dir/$name w]
-  foreach line [split [read $source] \n] {
-    if {![regexp {^\s*set_driving_cell} $line]} {
-      puts $target $line
-    }
-  }
-  close $source
-  close $target
-}
-read_sdc $model_dir/$design.func.sdc
+# The model is written without set_driving_cell. With it, the clock port's
+# driver counts into every arc, and the top would count it again.
+set ::env(SDC_NO_DRIVERS) 1
+set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $build_dir/${design}_$corner.lib
