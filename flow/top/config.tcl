@@ -16,9 +16,13 @@ set ocv_derate           0.05
 
 # Regions from west to east: top logic, the lane stack, the strip SRAMs.
 # The west width is derived at the floorplan from this one, so that the
-# netlist with scan fills 64% of the rows outside the lane stack.
-set utilization_target   0.64
-set west_width           113.28
+# netlist with scan fills the target share of the rows outside the lane
+# stack. The west region is bound by wires, not area: the broadcast to the
+# four lanes runs the height of the die there. At 64% its global route
+# overflowed by 41,561 tracks and at 46% by 9,703, so the target is
+# set by routing trials to 34%.
+set utilization_target   0.34
+set west_width           284.16
 set east_width           339.84
 set die_margin_y         15.54
 set lane_channel         30.24
@@ -40,6 +44,8 @@ set west_pins            {src_* pose_*}
 set apb_pins             {apb_*}
 set scan_pins            {scan_*}
 set scan_pin_span        400.00
+set strip_pin_margin     20.16
+set track_pitch_y        0.42
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -71,3 +77,43 @@ set place_density        0.72
 # Timing-driven placement repairs the top's long west-to-east nets while the
 # cells still sit in a heap, which took 40% more area and ended 3 ns worse
 set place_timing_driven  0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_cluster_size     8
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer      sg13g2_buf_16
+set cts_max_skew         0.15
+
+# The strip SRAMs' clock-to-output is 5.42 ns at the slow corner, so their
+# clock gates join the tree this far ahead of the readout registers
+set strip_clock_gates    {u_strip_buf*.u_ram_*.u_gate.u_cell}
+set strip_clock_early    0.40
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin         0.05
+set hold_margin          0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back on each layer at global routing. Metal2 and Metal3
+# carry the cells' pin access and the turns into the lanes' west pins, and
+# hold back 0.30. The layers above keep the platform's 0.05. In front of the
+# lanes the power straps' via stacks already take a third of their upright
+# tracks, and a larger reserve on top of that left overflow there.
+set route_adjustments    {Metal2 0.30 Metal3 0.30 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+set antenna_cell         sg13g2_antennanp
+set antenna_margin       10
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations     64
+
+# Rounds against overflow at global routing. Given, they also stop the
+# router from ending early, which left one track over in the west region.
+set route_congestion_iterations 100

@@ -165,10 +165,19 @@ set_io_pin_constraint -pin_names [ports_matching $west_pins] -region left:*
 set_io_pin_constraint -pin_names [ports_matching $apb_pins] -region bottom:0-$west_width
 set_io_pin_constraint -pin_names [ports_matching $scan_pins] \
   -region bottom:$west_width-[expr {$west_width + $scan_pin_span}]
+
+# The strip pins sit on Metal5, which crosses the SRAMs at the east edge, in
+# even steps over their lane's height. On Metal3 their wires climbed the
+# 5 um beside the east SRAMs and overflowed there.
 foreach index [lsort [dict keys $lanes]] {
-  set low  $lane_y($index)
-  set high [expr {$lane_y($index) + $lane_height}]
-  set_io_pin_constraint -pin_names [ports_matching "strip${index}_*"] -region right:$low-$high
+  set names [lsort -dictionary [ports_matching "strip${index}_*"]]
+  set low   [expr {$lane_y($index) + $strip_pin_margin}]
+  set step  [expr {($lane_height - 2 * $strip_pin_margin) / ([llength $names] - 1)}]
+  foreach name $names {
+    set y [expr {round($low / $track_pitch_y) * $track_pitch_y}]
+    place_pin -pin_name $name -layer Metal5 -location [list $die_width $y] -force_to_die_boundary
+    set low [expr {$low + $step}]
+  }
 }
 place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers -corner_avoidance 10 \
   -write_pin_placement $build_dir/pins.tcl
