@@ -76,8 +76,10 @@ module pwu_tb;
   // Design under test
   // ==========================================================================
 
-  logic                    rst_n       = 1'b0;
-  logic                    presetn     = 1'b0;
+  // Both resets start high and fall at time zero, so that the design's
+  // asynchronous resets see an edge whatever state the simulator starts from
+  logic                    rst_n       = 1'b1;
+  logic                    presetn     = 1'b1;
 
   logic [63:0]             src_tdata   = '0;
   logic                    src_tvalid  = 1'b0;
@@ -1496,7 +1498,19 @@ module pwu_tb;
     cycle_limit = 64'd100000;
     $display("INFO run %s, case %s, clk period %0.3f ns, seed %0d", test_name, case_name, clk_period_ns, seed_value);
 
-    // Both resets from time zero
+    // Both resets from time zero. A synchronizer that powers up low gives
+    // no falling edge, so registers on a stopped gated clock would keep
+    // their power-up state: a first reset pulse brings every synchronizer
+    // high, and the second reaches every register with an edge.
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    repeat (20) @(posedge clk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(posedge pclk);
+    @(negedge clk);
     rst_n   = 1'b0;
     presetn = 1'b0;
     repeat (20) @(posedge clk);
