@@ -62,3 +62,29 @@ $(SYNTH_DIR)/%/eq/passed: $(SYNTH_DIR)/%/synth.v tools/eqcheck_lane.yaml.in tool
 	cd $(SYNTH_DIR)/$* && $(EQCHECK) --config eq/job.yaml > eq/eqcheck.log 2>&1; \
 	  status=$$?; tail -3 eq/eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Equivalence of each routed netlist with its RTL
+# ----------------------------------------------------------------------------
+
+# The routed netlist is proved equal to the synthesized one, which the rule
+# above proves equal to the RTL. Both hold scan_en (and scan_mode) at 0 and
+# leave out scan_out, which the synthesized netlist ties low and the routed
+# one drives from the stitched chains.
+.PHONY: eqcheck-final eqcheck-final-lane eqcheck-final-top
+eqcheck-final: eqcheck-final-lane eqcheck-final-top
+eqcheck-final-lane: $(SYNTH_DIR)/pwu_lane/eqfinal/passed
+eqcheck-final-top: $(SYNTH_DIR)/pwu_top/eqfinal/passed
+
+EQ_FINAL_LIBS := --lib $(STDCELL_LIB) --lib $(SRAM_2P_LIB) --lib $(SRAM_1P_LIB)
+$(SYNTH_DIR)/pwu_lane/eqfinal/passed: EQ_FINAL_ARGS := --const scan_en=0 --clock clk
+$(SYNTH_DIR)/pwu_top/eqfinal/passed: EQ_FINAL_ARGS := --lib $(CURDIR)/build/lane/pwu_lane_slow.lib \
+  --const scan_en=0 --const scan_mode=0 --clock clk --clock pclk
+$(SYNTH_DIR)/pwu_%/eqfinal/passed: build/%/final.v $(SYNTH_DIR)/pwu_%/eq/passed scripts/strip_port.py
+	rm -rf $(@D) && mkdir -p $(@D)/eq
+	python3 scripts/strip_port.py $(SYNTH_DIR)/pwu_$*/synth.v pwu_$* scan_out > $(@D)/eq/synth.v
+	python3 scripts/strip_port.py $< pwu_$* scan_out > $(@D)/eq/final.v
+	cd $(@D) && $(EQCHECK) eq/synth.v eq/final.v --top pwu_$* $(EQ_FINAL_LIBS) $(EQ_FINAL_ARGS) \
+	  --threads 4 --wall 1200 --report eq/report.json > eq/eqcheck.log 2>&1; \
+	  status=$$?; tail -3 eq/eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0
+	touch $@
