@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 
 CI_DIR   := build/ci
-CI_STEPS := model function-lane function-top synth eqcheck layout early \
-            check-floorplan placed-timing
+CI_STEPS := model function-lane function-top synth eqcheck layout \
+            eqcheck-final early check-floorplan routed-slack scan-flush \
+            xcheck flat-timing serializer-drain
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -35,17 +36,28 @@ ci-function-lane:
 ci-function-top:
 	signoff run signoff/pwu_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/function_top
 
-# Flow at full size, as far as it goes
+# Flow at full size through routing and GDS at both levels
 ci-synth: synth
 
 ci-eqcheck: eqcheck
 
-ci-layout: layout
+ci-layout: layout-lane layout-top route-top gds-top
+
+ci-eqcheck-final: eqcheck-final
 
 ci-early: early
 
 ci-check-floorplan: check-floorplan
 
-ci-placed-timing: build/lane/reports/placement.rpt build/top/reports/placement.rpt
-	python3 scripts/check_placed_timing.py build/lane/reports/placement.rpt lane signoff/pending
-	python3 scripts/check_placed_timing.py build/top/reports/placement.rpt top signoff/pending
+ci-routed-slack: build/lane/reports/final.rpt build/top/reports/final.rpt
+	python3 scripts/check_slack.py build/lane/reports/final.rpt lane routed signoff/pending
+	python3 scripts/check_slack.py build/top/reports/final.rpt top routed signoff/pending
+
+# The project's own checks on the routed netlists
+ci-scan-flush: scan-flush scan-flush-broken
+
+ci-xcheck: xcheck xcheck-broken
+
+ci-flat-timing: flat-timing
+
+ci-serializer-drain: serializer-drain
