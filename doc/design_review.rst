@@ -51,24 +51,24 @@ finding.
                     boundary. Rows 794 to 799 then stalled for
                     good, or row 0 read unwritten slots at
                     start-up.
-   DR-5   high      At 62% a 3,050 x 420 um lane leaves 20.6    Strip SRAMs upright at R90 and R270 and an  floorplan check on the
-                    um2 a cell for 27,000 cells, against about  east region of 340 um. The floorplan is     placed lane and top, top
-                    22.3 um2 for a lane with 20% scan flops,    re-derived from the trial synthesis with    still over its ceiling
+   DR-5   high      At 62% a 3,050 x 420 um lane leaves 20.6    Strip SRAMs upright at R90 and R270 and an  floorplan check, R21, R22
+                    um2 a cell for 27,000 cells, against about  east region of 340 um. The floorplan is
+                    22.3 um2 for a lane with 20% scan flops,    re-derived from the trial synthesis with
                     while the east region was under 20% used.   scan (section 8), which at W = 8 (section
-                                                                10) gives a die of about 6.0 mm2.
+                                                                10) gives a die of 6.32 mm2.
    DR-6   medium    With the pending and ready buffers used as  The newest complete update replaces an      ``pose_replace``
                     a queue, a tracker slightly faster than     unused ready one, counted in
                     the planes filled both, and every later     ``POSE_REPLACED`` (section 5.2).
                     plane used a pose about one plane (16,000
                     cycles) old.
-   DR-7   medium    A strip pair refills only after its last    No change to the design. Each serializer    ``workload``,
-                    strip has drained. A serializer that takes  must take a strip within 25 x 320 / W       ``backpressure``
+   DR-7   medium    A strip pair refills only after its last    No change to the design. Each serializer    ``backpressure``,
+                    strip has drained. A serializer that takes  must take a strip within 25 x 320 / W       serializer drain run
                     a word every other cycle stretches a plane  cycles less about 40, a requirement on the
                     beyond the 16,160 cycles that the           chip given with its formula in the
                     throughput goal allows at W = 16.           integration notes (section 5.4).
    DR-8   medium    The run credit came from the east region    Every lane pin sits on the edge that faces  pin sides by the floorplan
-                    to a west-edge pin, and retired rows and    its partner, and round trips run inside     check on both levels. Flat
-                    status made in the lane's east part were    the lane in counted register stages         timing not run yet
+                    to a west-edge pin, and retired rows and    its partner, and round trips run inside     check, flat timing run
+                    status made in the lane's east part were    the lane in counted register stages
                     needed in the west region. Each became a    (sections 4.2 and 4.3).
                     top net of over 3 mm in the 30 um
                     channels.
@@ -88,10 +88,10 @@ finding.
                     cells reads about 73% in a lane and 85% at  script, with sign-off's figure reported
                     the top. Holding sign-off's figure to 62%   beside it (section 8).
                     would need a 7.9 mm2 die.
-   DR-12  medium    The two-port SRAM's clock-to-output is      The read register sits at the DOUT pins     routed lane timing at the
-                    5.26 to 5.57 ns at the slow corner. With    and the SRAM clock pins are clocked about   slow corner, not run yet
-                    5% OCV, setup and 0.2 ns uncertainty about  1 ns early (section 8).
-                    0.3 ns remains for the wire to the read
+   DR-12  medium    The two-port SRAM's clock-to-output is      The read register sits at the DOUT pins     R11, R13 and the lane's
+                    5.26 to 5.57 ns at the slow corner. With    and the SRAM clock pins are clocked early   sign-off timing
+                    5% OCV, setup and 0.2 ns uncertainty about  (0.41 ns), with the read register one
+                    0.3 ns remains for the wire to the read     buffer late (section 8).
                     register.
    DR-13  low       The first strip word of a plane leaves      The end event is the last of the four       ``latency``
                     only after a strip fills, so the 32-cycle   quarters' first strip writes of the plane,
@@ -133,25 +133,22 @@ testbench.
 3. Coverage
 ===========
 
-The findings are not yet all covered. These gaps are known:
+The runs named above are recorded in ``runs/`` (R03 for the testbench,
+R11 to R14 for the lane's layout, R21 and R22 for the top's, and the scan,
+reset, flat timing and serializer drain records). These gaps are known:
 
-* No testbench run record is in ``runs/`` yet, so the table names the run
-  that covers each finding but does not yet show its result.
-* DR-5 is open at the top. At W = 8 the floorplan derivation in ``runs/``
-  gives a die of about 6.0 mm2, and the placed lane passes every item of the
-  floorplan check. The placed top's own area is over the check's ceiling of
-  70% after placement repairs, and a trial with a wider west region stayed
-  within 7.0 mm2.
-* DR-8 is covered for pin sides only. The credit and row paths are timed on
-  placement estimates with ideal clocks, and the flat timing run across both
-  levels with extracted parasitics has not been made.
-* DR-12 has no covering run yet, because the lane has not been routed. On
-  placement estimates with ideal clocks the placed lane's worst paths are
-  its SRAM reads, as the floorplan derivation records.
-* DR-7 has no fix in the design. The backpressure run drives the strip buses
-  ready at random in its first plane and one cycle in two after it. That pace
-  is within the limit at W = 8, so no run shows a plane slowed by a slow
-  serializer.
+* DR-5 is met with a change: the top's own rows are derived at 34% rather
+  than 64%, because at 64% the placed top overflowed global routing
+  (R21). The floorplan check lists that miss.
+* DR-7 has no fix in the design. The serializer drain run shows full rate
+  down to 984 cycles a strip at W = 8 (duty 0.254), and slower serializers
+  stretch the planes.
+* DR-8: the flat timing run finds no lane-crossing path with negative slack,
+  but the lane's written budgets are missed on the top's side of the
+  boundary, which the pending list records.
+* DR-12: the SRAMs are clocked 0.41 ns early rather than about 1 ns,
+  because the lane's tree is only 1.4 ns deep. The read register is clocked
+  one buffer late instead, and the read path has +0.16 ns at sign-off.
 * For DR-6, a plane start and a pose commit in the same cycle cannot be
   placed from the ports, so no run covers that rule of section 5.2.
 * For DR-15, no run holds the APB reset across a plane start or stops

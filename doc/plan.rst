@@ -578,9 +578,13 @@ Sign-off's figure, which counts macros and at the top the lanes, is reported
 beside it. The floorplan below is the plan's starting point. It is re-derived
 from the trial synthesis with scan at 62% in each lane and 64% in the top's
 own area, and the die stays within 7.0 mm2 with an aspect ratio of about 2.
-The derived sizes and the run that gave them are recorded in the floorplan
-record of the runs. At W = 8 the derivation gave a lane of 2,888 x 420 um
-and a die of 3,341 x 1,800 um (6.02 mm2).
+The derived sizes and the runs that gave them are recorded in the floorplan
+records of the runs. At W = 8 the lane derived at 62% is 2,888 x 420 um. The
+top derived at 64% gave a die of 3,341 x 1,800 um (6.02 mm2), whose west
+region of 113 um overflowed global routing by 41,561 tracks once the
+broadcast repeaters were placed. The top is therefore derived at 34% of its
+own rows, which gives a west region of 284 um and a die of 3,512 x 1,800 um
+(6.32 mm2, aspect 1.95).
 
 .. table:: Planned regions
 
@@ -604,7 +608,10 @@ a central channel of about 140 um. The registered 128-bit read, the address
 logic and the W gathers sit in that channel, and the output register column
 on the lane's east edge. The SRAM's clock-to-output is 5.26 to 5.57 ns at the
 slow corner, so the read register sits at the DOUT pins and the SRAM clock
-pins are clocked about 1 ns early. In the east region each strip pair stands
+pins are clocked early. As built, the window SRAMs' clock gates are fed from
+the lane's clock pin by a chain of their own and run 0.41 ns ahead of the
+registers at the slow corner, and the 128 read registers are clocked one
+buffer late, which leaves the read path +0.16 ns at sign-off. In the east region each strip pair stands
 upright beside its lane, one SRAM at R90 and one at R270, with their pins
 facing a shared logic channel.
 
