@@ -132,25 +132,35 @@ The drain requirement follows from the quantities below.
            return and the readout start
    ======  ======================================================  ========================
 
-Strip k + 2 goes into the SRAM of strip k, so its last write comes at least
-D + O + P cycles after the last write of strip k. The strip period is
-therefore
+Strip k + 2 goes into the SRAM of strip k, so it can start only once strip k
+has drained. The serializer drain run (the serializer drain record of the
+runs) measured the plane time against the serializer's pace at W = 8.
 
-   T = max(P, (P + D + O) / 2)
+.. table:: Plane time against serializer pace, W = 8
 
-and a plane takes about 32 T cycles plus the boundary gap. Full rate needs
-D + O <= P, so each serializer must take a strip's 250 words within about
-P - O cycles, 960 at W = 8, which is an average duty of at least 26% over
-the strip. A serializer that takes one word every four cycles (D = 1,000)
-gives T of about 1,020 cycles and a plane of about 32,640 cycles, 2% slower
-than full rate and beyond the throughput goal of 32,320 cycles at W = 8. A
-slower quarter slows every quarter, because the distributor and the plane
-start wait for the slowest lane.
+   ============================  ==================  ===============
+   Serializer pace               Cycles a strip (D)  Plane (cycles)
+   ============================  ==================  ===============
+   every cycle                   250                 32,002
+   one word in two               500                 32,002
+   slowest at full rate          984                 32,002 to 32,004
+   just slower                   988                 32,064
+   one word in four              1,000               32,256
+   one word in five              1,250               40,000
+   one word in eight             2,000               64,000
+   ============================  ==================  ===============
+
+Full rate therefore needs each serializer to take a strip's 250 words within
+about 985 cycles at W = 8 (P less about 15 cycles of turnaround), an average
+duty of at least 26% over the strip. Beyond that the strip period is about
+the drain time D, and a plane takes about 32 D cycles. A slower quarter
+slows every quarter, because the distributor and the plane start wait for
+the slowest lane.
 
 The serializer may hold ``stripN_tready`` low at any time for any length, and
-no word is lost. The figures above are derived from the specification. The
-testbench's workload run measures the plane time at full rate, and its
-backpressure run measures it with randomly ready serializers.
+no word is lost. The testbench's workload run measures the plane time at
+full rate, and its backpressure run measures it with randomly ready
+serializers.
 
 6. APB
 ======

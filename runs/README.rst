@@ -1,0 +1,45 @@
+.. ----------------------------------------------------------------------------
+.. README.rst    table of the runs that decided something
+.. ----------------------------------------------------------------------------
+
+=============
+Run records
+=============
+
+1. Table of runs
+================
+
+Each run below has its record in this folder. Slack figures are at the slow
+corner for setup and the fast corner for hold, with 5% OCV and 0.2 ns setup
+uncertainty. Placement figures use ideal clocks and estimated wires, and
+routed figures use extracted parasitics. Area is the die (lane, top) or the
+standard cells (synthesis).
+
+.. table:: Runs
+
+   ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
+   Run  Level  Stage reached         WNS (ns)  TNS (ns)  Hold    Overflow     DRC  Area                Commit
+   ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
+   R01  lane   synthesis, W = 16     -0.87     n/a       n/a     n/a          n/a  781,000 um2 cells   e10b2d2
+   R02  both   synthesis, W = 8      n/a       n/a       n/a     n/a          n/a  447,172 um2 (lane)  5db6688
+   R03  top    testbench, W = 8      n/a       n/a       n/a     n/a          n/a  n/a                 3f2fcb3
+   FP   lane   placement             -0.035    -0.038    n/a     n/a          n/a  1.212 mm2           02017aa
+   FP   top    placement             -0.151    -23.742   n/a     n/a          n/a  6.015 mm2           02017aa
+   R11  lane   clock tree            +0.158    0         +0.098  n/a          n/a  1.212 mm2           afb7e96
+   R12  lane   global route          +0.173    0         +0.099  57 to 0      n/a  1.212 mm2           afb7e96
+   R13  lane   detailed route        +0.156    0         +0.089  0            0    1.212 mm2           afb7e96
+   R14  lane   sign-off (whole)      +0.164    0         +0.084  0            0    1.212 mm2           2c3cdaa
+   R21  top    global route, trials  n/a       n/a       n/a     41,561 to 0  n/a  6.015 to 6.322 mm2  06ddd71
+   R22  top    detailed route, GDS   +0.228    0         +0.089  0            0    6.322 mm2           06ddd71
+   ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
+
+2. Records of the project's own checks
+======================================
+
+The project's own checks have records of their own: ``floorplan.rst``
+(floorplan derivation and check), ``scan_flush.rst`` (every chain at both
+levels), ``reset_xcheck.rst`` (four-state reset), ``flat_timing.rst`` (the
+top with the four lanes and the lane budgets) and ``serializer_drain.rst``
+(plane time against serializer pace). ``signoff.csv`` holds the figures
+that sign-off recorded for each level, and ``pwu_lane_placed.png`` and
+``pwu_top_placed.png`` are the layout pictures.
