@@ -147,6 +147,6 @@ reason = "read data held in clk while read_ack is high, taken in pclk on the syn
 # Scan shift
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "presetn", "u_apb_regs.cfg_request", "u_apb_regs.cfg_ack", "u_apb_regs.read_request", "u_apb_regs.read_ack", "u_apb_regs.cfg_data", "u_apb_regs.read_select", "u_apb_regs.read_hold"]
+from   = ["rst_n", "presetn", "u_apb_regs.cfg_request", "u_apb_regs.cfg_ack", "u_apb_regs.read_request", "u_apb_regs.read_ack"]
 modes  = ["shift"]
 reason = "in scan shift scan_mode holds both synchronized resets inactive and every second synchronizer stage takes scan data, so no value that crosses is used"

@@ -11,6 +11,17 @@ source $flow_dir/top/wire_rc.tcl
 
 set block [ord::get_db_block]
 
+# A tie net that kept a port's name after scan took the port over would
+# drive that port in the written netlist too
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    set name "[string map {[ _ ] {}} [$bterm getName]]_inner"
+    $net rename $name
+    puts "ports: net [$bterm getName] off its port renamed $name"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Strip SRAM clock gates
 # ----------------------------------------------------------------------------
