@@ -24,7 +24,7 @@ synth: $(LANE_NETLIST) $(TOP_NETLIST)
 # Layout
 # ----------------------------------------------------------------------------
 
-layout: layout-lane layout-top
+layout: layout-lane layout-top route-top gds-top
 
 # Views of the routed lane for the top: abstract, timing views, GDS,
 # netlist, parasitics and constraints
@@ -44,9 +44,22 @@ signoff-lane-timing: build/lane/final.gds
 	signoff run signoff/pwu_lane.toml --only slack,electrical,clocks --out build/lane/so_timing
 
 signoff-lane: build/lane/final.gds
-	signoff run signoff/pwu_lane.toml --out build/lane/so_full
+	signoff run signoff/pwu_lane.toml --out build/signoff/pwu_lane
 
-.PHONY: synth layout views check-floorplan early early-lane early-top signoff-lane signoff-lane-timing
+# Sign-off of both levels, the lane first because the top's levels check
+# reads the lane's run, then the project's own checks
+signoff-top: build/top/final.gds
+	signoff run signoff/pwu_top.toml --out build/signoff/pwu_top
+
+signoff: layout
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-top
+	$(MAKE) eqcheck-final check-floorplan scan-flush xcheck flat-timing serializer-drain
+	python3 scripts/check_slack.py build/lane/reports/final.rpt lane routed signoff/pending
+	python3 scripts/check_slack.py build/top/reports/final.rpt top routed signoff/pending
+
+.PHONY: synth layout views check-floorplan early early-lane early-top signoff signoff-lane \
+        signoff-top signoff-lane-timing
 
 # ----------------------------------------------------------------------------
 # Continuous integration
