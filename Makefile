@@ -57,6 +57,7 @@ signoff: layout
 	$(MAKE) eqcheck-final check-floorplan scan-flush xcheck flat-timing serializer-drain
 	python3 scripts/check_slack.py build/lane/reports/final.rpt lane routed signoff/pending
 	python3 scripts/check_slack.py build/top/reports/final.rpt top routed signoff/pending
+	python3 scripts/check_ir_split.py build/signoff/pwu_lane/report.json build/signoff/pwu_top/report.json
 
 .PHONY: synth layout views check-floorplan early early-lane early-top signoff signoff-lane \
         signoff-top signoff-lane-timing

@@ -115,10 +115,10 @@ finding.
                     the first complete update after every       update (section 5.2).
                     reset, so a tracker that waits for a plane
                     start could wait for ever.
-   DR-17  medium    The last runs of a plane used the next      ``cfg_fill`` is written into the lane's     ``registers``
-                    plane's fill value, because the fill came   bank with ``coef_valid`` (section 4.3).
-                    on ``cfg_`` inputs outside the per-plane
-                    banks.
+   DR-17  medium    The last runs of a plane used the next      ``cfg_fill`` is written into the lane's     ``registers``; with one
+                    plane's fill value, because the fill came   bank with ``coef_valid`` (section 4.3).     fill register for both
+                    on ``cfg_`` inputs outside the per-plane                                                banks it fails at plane 0,
+                    banks.                                                                                  strip 31, word 245
    DR-18  low       The latency table had no row for the runs   A word-assembly row. The total is 31        ``latency``
                     that fill the first 32-bit strip word. W =  cycles at W = 8 and 10, with 1 in reserve,
                     16 needs two runs a word, and W = 8 and 10  and 29 at W = 16 (section 7).

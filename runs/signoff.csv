@@ -16,3 +16,22 @@ pwu_lane,setup_slack_ns,0.16373
 pwu_lane,synth_cells,35909
 pwu_lane,timed_endpoints,10520
 pwu_lane,wire_length_um,1.70012e+06
+pwu_top,bench_cycles,321777
+pwu_top,bench_paced_plane_cycles,32002
+pwu_top,bench_plane_cycles,32002
+pwu_top,bench_pose_latency_cycles,31
+pwu_top,bench_run_width,8
+pwu_top,cell_area_um2,284311
+pwu_top,core_area_um2,6.28937e+06
+pwu_top,die_area_um2,6.32231e+06
+pwu_top,excepted_endpoints,300
+pwu_top,exceptions,12
+pwu_top,hold_slack_ns,0.088583
+pwu_top,lane_bit_cycles,256016
+pwu_top,max_delays_ns,6.45
+pwu_top,period_ns,6.45
+pwu_top,power_mw,227.777
+pwu_top,setup_slack_ns,0.227923
+pwu_top,synth_cells,9785
+pwu_top,timed_endpoints,16411
+pwu_top,wire_length_um,1.59245e+06
