@@ -172,3 +172,25 @@ Hold was not repaired before the clock tree, and the reset release into
 * One extraction serves every corner, as the layout writes it.
 * The files were copied from a layout that was still being iterated. The
   target must be run again on the final databases.
+
+Signed-off files
+================
+
+The flat run was made again on the layouts that passed sign-off at both
+levels (R14 and R23), with the routed netlists and each level's extracted
+parasitics.
+
+.. table:: Flat timing of the signed-off layouts
+
+   ======  ==============  =============  ====================  ====================
+   Corner  Worst setup     Worst hold     Crossing worst setup  Crossing worst hold
+   ======  ==============  =============  ====================  ====================
+   slow    +0.16 ns        +0.20 ns       +0.481 ns             +0.396 ns
+   fast    +1.77 ns        +0.06 ns       +3.386 ns             +0.153 ns
+   ======  ==============  =============  ====================  ====================
+
+No lane-crossing path has negative slack at either corner. The lane's
+written budgets were missed 64 times on the top's side of the boundary, for
+the causes given above. They stand in the pending list until the top
+registers the lanes' outputs before its decision logic and drives the
+broadcast harder, or the budgets are written anew from these figures.
