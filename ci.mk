@@ -52,6 +52,8 @@ ci-check-floorplan: check-floorplan
 ci-routed-slack: build/lane/reports/final.rpt build/top/reports/final.rpt
 	python3 scripts/check_slack.py build/lane/reports/final.rpt lane routed signoff/pending
 	python3 scripts/check_slack.py build/top/reports/final.rpt top routed signoff/pending
+	python3 scripts/check_route.py build/lane lane
+	python3 scripts/check_route.py build/top top
 
 # The project's own checks on the routed netlists
 ci-scan-flush: scan-flush scan-flush-broken
