@@ -19,9 +19,9 @@ of runs. The ports, registers and transfer rules are given in the interface
 description, and these notes cover what the chip around the block must
 provide.
 
-Figures taken from a recorded run name their record in ``runs/``. Every
-other size, timing and rate below is planned or derived from the
-specification, and none of the layout figures comes from a routed design.
+Figures taken from a recorded run name their record in ``runs/``. The
+layout figures come from the routed levels that passed sign-off (R14 and
+R23), and every other figure is derived from the specification.
 
 2. Clocks and resets
 ====================
@@ -100,8 +100,8 @@ each other, and ``POSE_REPLACED`` counts the replaced ones.
 An update that completes after the boundary has been reached starts the
 plane itself and then sets the block's share of the motion-to-photon delay.
 From its last word to the first strip SRAM write of the plane the latency is
-at most 32 cycles by the specification, and 31 cycles at W = 8 in the plan
-(not yet measured). ``LATENCY`` holds the figure of the last such plane. The
+at most 32 cycles by the specification, and 31 cycles at W = 8, as the
+testbench's latency run measured (R03). ``LATENCY`` holds the figure of the last such plane. The
 first word of the plane leaves on a strip bus once the first strip is
 complete, 25 x 320 / W cycles later (1,000 cycles at W = 8).
 
@@ -204,7 +204,7 @@ holds 493 or 494 flops, the two top ``clk`` chains 1,198 each and the
 =================
 
 The lane's views for the top come from the routed lane and are built by
-``make views-lane``. Views of the routed top have no build target yet. The
+``make views-lane``, and the routed top by ``make route-top gds-top``. The
 views are listed below.
 
 .. table:: Hand-off views
@@ -212,22 +212,23 @@ views are listed below.
    ====================  ================================================  ======================
    View                  File                                              Status
    ====================  ================================================  ======================
-   lane LEF abstract     ``build/lane/pwu_lane.lef``                       built from the placed
-                                                                           lane only
-   lane Liberty          ``build/lane/pwu_lane_slow.lib``,                 built from the placed
-                         ``build/lane/pwu_lane_typ.lib``,                  lane only
+   lane LEF abstract     ``build/lane/pwu_lane.lef``                       from the routed lane
+   lane Liberty          ``build/lane/pwu_lane_slow.lib``,                 from the routed lane,
+                         ``build/lane/pwu_lane_typ.lib``,                  one session a corner
                          ``build/lane/pwu_lane_fast.lib``
-   lane netlist          ``build/lane/final.v``                            not built yet
-   lane SPEF             ``build/lane/final_slow.spef``,                   not built yet
+   lane netlist          ``build/lane/final.v``                            routed, scan stitched
+   lane SPEF             ``build/lane/final_slow.spef``,                   extracted
                          ``build/lane/final_typ.spef``,
                          ``build/lane/final_fast.spef``
-   lane SDC              ``build/lane/pwu_lane.sdc``, the functional       not built yet
+   lane SDC              ``build/lane/pwu_lane.sdc``, the functional       written by the flow
                          constraints with propagated clocks
-   lane GDS              ``build/lane/pwu_lane.gds``                       not built yet
+   lane GDS              ``build/lane/pwu_lane.gds``                       streamed and checked
    synthesized netlists  ``build/synth/pwu_lane/synth.v``,                 built by
                          ``build/synth/pwu_top/synth.v``                   ``make synth``
-   top placed design     ``build/top/6_detail_place.def``                  built by ``make layout``
-   top views             netlist, SPEF and GDS of the routed top           no target yet
+   top netlist           ``build/top/final.v``                             routed, scan stitched
+   top SPEF              ``build/top/final_slow.spef`` and the others      extracted
+   top GDS               ``build/top/final.gds``                           the lane merged four
+                                                                           times
    top SDC               ``constraints/pwu_top.func.sdc``,                 in the repository
                          ``constraints/pwu_top.shift.sdc``
    ====================  ================================================  ======================

@@ -382,7 +382,7 @@ after it has seen every lane drop ``coef_ready``.
 5. Units
 ========
 
-The units below are planned, one module per file. SRAMs, clock gates and
+The design has the units below, one module per file. SRAMs, clock gates and
 synchronizers are used only through their wrappers.
 
 .. table:: Units

@@ -31,6 +31,7 @@ standard cells (synthesis).
    R14  lane   sign-off (whole)      +0.164    0         +0.084  0            0    1.212 mm2           2c3cdaa
    R21  top    global route, trials  n/a       n/a       n/a     41,561 to 0  n/a  6.015 to 6.322 mm2  06ddd71
    R22  top    detailed route, GDS   +0.228    0         +0.089  0            0    6.322 mm2           06ddd71
+   R23  top    sign-off (whole)      +0.228    0         +0.089  0            0    6.322 mm2           36a3792
    ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
 
 2. Records of the project's own checks
