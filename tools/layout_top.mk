@@ -52,3 +52,7 @@ route-top: build/top/reports/final_clock_arrivals.rpt
 gds-top:   build/top/final.gds
 
 .PHONY: route-top gds-top
+
+# Picture of the routed top for the README
+runs/pwu_top_routed.png: build/top/final.def flow/common/image.tcl
+	$(call run_image,top,build/top/final.def,$@,800)
