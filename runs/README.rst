@@ -43,4 +43,4 @@ levels), ``reset_xcheck.rst`` (four-state reset), ``flat_timing.rst`` (the
 top with the four lanes and the lane budgets) and ``serializer_drain.rst``
 (plane time against serializer pace). ``signoff.csv`` holds the figures
 that sign-off recorded for each level, and ``pwu_lane_placed.png`` and
-``pwu_top_placed.png`` are the layout pictures.
+``pwu_top_placed.png`` are the placed layout pictures, and ``pwu_top_routed.png`` the routed top (made by ``make runs/pwu_top_routed.png``).
