@@ -88,3 +88,8 @@ $(SYNTH_DIR)/pwu_%/eqfinal/passed: build/%/final.v $(SYNTH_DIR)/pwu_%/eq/passed 
 	  --threads 4 --wall 1200 --report eq/report.json > eq/eqcheck.log 2>&1; \
 	  status=$$?; tail -3 eq/eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0
 	touch $@
+
+# Names for the rest of the repository, which names no tool
+.PHONY: equiv equiv-final
+equiv: eqcheck
+equiv-final: eqcheck-final
