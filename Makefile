@@ -54,7 +54,7 @@ signoff-top: build/top/final.gds
 signoff: layout
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
-	$(MAKE) eqcheck-final check-floorplan scan-flush xcheck flat-timing serializer-drain
+	$(MAKE) equiv-final check-floorplan scan-flush xcheck flat-timing serializer-drain
 	python3 scripts/check_slack.py build/lane/reports/final.rpt lane routed signoff/pending
 	python3 scripts/check_slack.py build/top/reports/final.rpt top routed signoff/pending
 	python3 scripts/check_ir_split.py build/signoff/pwu_lane/report.json build/signoff/pwu_top/report.json

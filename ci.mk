@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 CI_DIR   := build/ci
-CI_STEPS := model function-lane function-top synth eqcheck layout \
-            eqcheck-final early check-floorplan routed-slack scan-flush \
+CI_STEPS := model function-lane function-top synth equiv layout \
+            equiv-final early check-floorplan routed-slack scan-flush \
             xcheck flat-timing serializer-drain
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -39,11 +39,11 @@ ci-function-top:
 # Flow at full size through routing and GDS at both levels
 ci-synth: synth
 
-ci-eqcheck: eqcheck
+ci-equiv: equiv
 
 ci-layout: layout-lane layout-top route-top gds-top
 
-ci-eqcheck-final: eqcheck-final
+ci-equiv-final: equiv-final
 
 ci-early: early
 
