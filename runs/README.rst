@@ -44,3 +44,11 @@ top with the four lanes and the lane budgets) and ``serializer_drain.rst``
 (plane time against serializer pace). ``signoff.csv`` holds the figures
 that sign-off recorded for each level, and ``pwu_lane_placed.png`` and
 ``pwu_top_placed.png`` are the placed layout pictures, and ``pwu_top_routed.png`` the routed top (made by ``make runs/pwu_top_routed.png``).
+
+Each of the project's own checks was seen to fail once on a bad input: the
+floorplan check on a crowded floorplan and on a turned SRAM, the scan flush
+on three broken chains, the reset check on a removed reset, the flat timing
+run on its budget misses before they were listed, ``check_slack.py`` on a
+final report with -0.100 ns of setup slack, ``check_route.py`` on a report
+with one router violation, and ``check_ir_split.py`` when given two lane
+reports and no top report.
