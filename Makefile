@@ -45,15 +45,40 @@ early: early-lane early-top
 signoff-lane-timing: build/lane/final.gds
 	signoff run signoff/pwu_lane.toml --only slack,electrical,clocks --out build/lane/so_timing
 
+# The release run compares its figures with runs/signoff.csv, and
+# signoff-record writes them there
 signoff-lane: build/lane/final.gds
-	signoff run signoff/pwu_lane.toml --record --out build/signoff/pwu_lane
+	signoff run signoff/pwu_lane.toml --out build/signoff/pwu_lane
 
 # Sign-off of both levels, the lane first because the top's levels check
 # reads the lane's run, then the project's own checks
 signoff-top: build/top/final.gds
+	signoff run signoff/pwu_top.toml --out build/signoff/pwu_top
+
+signoff-record: build/top/final.gds
+	signoff run signoff/pwu_lane.toml --record --out build/signoff/pwu_lane
 	signoff run signoff/pwu_top.toml --record --out build/signoff/pwu_top
 
-SIGNOFF_STEPS := signoff-lane signoff-top equiv-final check-floorplan views-check scan-flush \
+# The top's macro GDS must be the file that the lane's sign-off judged
+gds-same: build/lane/final.gds
+	python3 scripts/gds_same.py build/lane/final.gds build/lane/pwu_lane.gds
+
+# Two broken copies, one with a changed byte and one with a date, must fail
+GDS_BROKEN := build/gds_broken
+
+gds-same-broken: build/lane/final.gds
+	@rm -rf $(GDS_BROKEN) && mkdir -p $(GDS_BROKEN)
+	@cp build/lane/pwu_lane.gds $(GDS_BROKEN)/changed.gds
+	@python3 -c "import sys; f = open(sys.argv[1], 'r+b'); f.seek(38); b = f.read(1); f.seek(38); f.write(bytes([b[0] ^ 1]))" $(GDS_BROKEN)/changed.gds
+	@cp build/lane/pwu_lane.gds $(GDS_BROKEN)/dated.gds
+	@python3 -c "import sys; f = open(sys.argv[1], 'r+b'); f.seek(10); f.write(bytes([0, 126]))" $(GDS_BROKEN)/dated.gds
+	@for bad in changed dated; do \
+	  if python3 scripts/gds_same.py build/lane/final.gds $(GDS_BROKEN)/$$bad.gds; \
+	  then echo "FAIL gds-same accepted the $$bad copy"; exit 1; \
+	  else echo "PASS gds-same rejected the $$bad copy"; fi; \
+	done
+
+SIGNOFF_STEPS := signoff-lane signoff-top gds-same equiv-final check-floorplan views-check scan-flush \
                  xcheck gatesim-final flat-timing flat-timing-signoff serializer-drain formal \
                  signoff-slack signoff-ir-split
 
@@ -82,7 +107,7 @@ signoff-ir-split:
 	python3 scripts/check_ir_split.py build/signoff/pwu_lane/report.json build/signoff/pwu_top/report.json
 
 .PHONY: synth layout views check-floorplan early early-lane early-top signoff signoff-lane signoff-slack signoff-ir-split \
-        signoff-top signoff-lane-timing
+        signoff-top signoff-lane-timing signoff-record gds-same gds-same-broken
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 CI_DIR   := build/ci
-CI_STEPS := model function-lane function-top synth equiv layout \
+CI_STEPS := model function-lane function-top synth equiv layout gds-same \
             equiv-final early check-floorplan routed-slack views scan-flush \
             xcheck gatesim-final flat-timing serializer-drain formal
 
@@ -42,6 +42,8 @@ ci-synth: synth
 ci-equiv: equiv
 
 ci-layout: layout-lane layout-top route-top gds-top
+
+ci-gds-same: gds-same gds-same-broken
 
 ci-equiv-final: equiv-final
 

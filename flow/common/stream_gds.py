@@ -4,6 +4,7 @@
 
 import argparse
 import re
+import shutil
 import sys
 
 import klayout.db as db
@@ -101,8 +102,14 @@ def main():
         for error in errors:
             report.write(f"error {error}\n")
 
-    for path in args.outputs:
-        merged.write(path)
+    # Written once without timestamps and then copied, so that every output
+    # is the same file and a rebuild of the same DEF gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    merged.write(args.outputs[0], options)
+    for path in args.outputs[1:]:
+        shutil.copyfile(args.outputs[0], path)
     print(f"stream: {placed} cells, {vias} vias, {len(errors)} errors")
     return 1 if errors else 0
 

@@ -71,7 +71,11 @@ def main():
         for error in errors:
             report.write(f"error {error}\n")
 
-    layout.write(args.output)
+    # No timestamps, so that a rebuild of the same layouts gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
     print(f"merge: {len(errors)} errors")
     return 1 if errors else 0
 
