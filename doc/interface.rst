@@ -589,7 +589,8 @@ in the ``clk`` domain, with W = ``RUN_WIDTH`` from ``pwu_pkg``.
    coef_valid          in   1      west  plane start, one cycle
    coef_parity         in   1      west  plane parity, selects the bank written
    coef_slot_base      in   6      west  ring slot of the plane's source row 0
-   coef_data           in   256    west  h_i at bits 32 i + 31 to 32 i
+   coef_data           in   64     west  one beat of h0 to h7 (section 12.2)
+   coef_beat           in   2      west  beat 1 to 3 on ``coef_data``, else 0
    cfg_fill            in   1      west  fill value of the plane
    coef_ready          out  1      west  every run of the plane issued, or no plane
    win_valid           in   1      west  one source beat to write
@@ -614,7 +615,7 @@ in the ``clk`` domain, with W = ``RUN_WIDTH`` from ``pwu_pkg``.
 -------------
 
 Plane start. The top raises ``coef_valid`` for one cycle, and only while
-every lane shows ``coef_ready``. The lane writes ``coef_data``,
+every lane shows ``coef_ready``. The lane writes beat 0 of ``coef_data``,
 ``coef_slot_base`` and ``cfg_fill`` into bank ``coef_parity``, starts the
 plane at row 0 and run 0, and drops ``coef_ready`` at the next edge. It
 raises ``coef_ready`` again at the edge after it issues the plane's last
@@ -622,6 +623,29 @@ run. Each run reads its own plane's bank at every stage, so consecutive
 planes overlap in the pipeline. ``coef_ready`` is 1 after reset, and the
 top must not raise ``coef_valid`` again before it has seen every lane drop
 ``coef_ready``.
+
+Coefficient beats. The coefficients of a plane arrive in four consecutive
+cycles, beat 0 with ``coef_valid`` and beats 1 to 3 in the three cycles after
+it, as the table below gives. ``coef_beat`` is 0 in every other cycle, and
+``coef_parity``, ``coef_slot_base`` and ``cfg_fill`` hold their values
+through the four beats. The lane writes each word into bank ``coef_parity``
+at the edge that ends its beat, except h7, which goes into the lane's single
+issue copy.
+
+.. table:: Coefficient beats
+
+   ====  ============================  ===========  =================  =================
+   Beat  Cycle                         coef_beat    coef_data[31:0]    coef_data[63:32]
+   ====  ============================  ===========  =================  =================
+   0     with ``coef_valid``           0            h6                 h7
+   1     1 after ``coef_valid``        1            h0                 h1
+   2     2 after ``coef_valid``        2            h2                 h3
+   3     3 after ``coef_valid``        3            h4                 h5
+   ====  ============================  ===========  =================  =================
+
+A core reset in the middle of the beats leaves the bank being written
+incomplete. The next plane start writes all four beats again before any run
+reads that bank.
 
 Window writes. Lane q writes the 32-bit half i of a beat on ``win_`` as
 window word w = 2 ``win_beat`` + i - 10 q + 3 when w is 0 to 15, and ignores

@@ -322,7 +322,8 @@ edge and every other pin on the west edge. The lane has these ports.
    coef_valid              in     west  one-cycle plane start
    coef_parity             in     west  plane parity, selects the bank written
    coef_slot_base[5:0]     in     west  ring slot of the plane's source row 0
-   coef_data[255:0]        in     west  h0 to h7, h_i at bits 32 i + 31 to 32 i
+   coef_data[63:0]         in     west  one beat of the coefficient set, two words
+   coef_beat[1:0]          in     west  beat 1 to 3 on coef_data, or 0 (beat 0 or none)
    cfg_fill                in     west  fill value of the plane, taken with coef_valid
    coef_ready              out    west  every run of the plane has been issued, or no plane
    win_valid               in     west  one source beat to be written
@@ -347,13 +348,53 @@ edge and every other pin on the west edge. The lane has these ports.
 -----------------
 
 The top raises ``coef_valid`` for one cycle, and only while every lane shows
-``coef_ready``. The lane writes ``coef_data``, ``coef_slot_base`` and
-``cfg_fill`` into its bank ``coef_parity``, starts the plane at row 0 and
-run 0, and drops ``coef_ready`` on the next cycle. It raises ``coef_ready``
-again in the cycle after it issues the plane's last run. Every run carries
-the parity of its plane through the pipeline and reads that bank at each
-stage, so the last runs of a plane finish with the plane's own coefficients,
-slot base and fill value while the next plane starts.
+``coef_ready``. The lane writes ``coef_slot_base``, ``cfg_fill`` and the
+first beat of the coefficients into its bank ``coef_parity``, starts the
+plane at row 0 and run 0, and drops ``coef_ready`` on the next cycle. It
+raises ``coef_ready`` again in the cycle after it issues the plane's last
+run. Every run carries the parity of its plane through the pipeline and reads
+that bank at each stage, so the last runs of a plane finish with the plane's
+own coefficients, slot base and fill value while the next plane starts.
+
+The coefficient set moves in four beats of 64 bits on ``coef_data``, in four
+consecutive cycles, because the set changes once per plane and the 256 wires
+of a one-cycle transfer overflow the top's west region (section 8). The
+table below gives the beats. In each beat the even-numbered word is in bits
+31 to 0 and the other in bits 63 to 32.
+
+.. table:: Coefficient beats
+
+   ====  ==============  ===============  =============  ===========================
+   Beat  Cycle           ``coef_beat``    ``coef_data``  Written in bank ``coef_parity``
+   ====  ==============  ===============  =============  ===========================
+   0     ``coef_valid``  0                h6, h7         h6, and h7 into the issue copy
+   1     next            1                h0, h1         h0, h1
+   2     next            2                h2, h3         h2, h3
+   3     next            3                h4, h5         h4, h5
+   ====  ==============  ===============  =============  ===========================
+
+``coef_beat`` is 0 in every other cycle. ``coef_parity``, ``coef_slot_base``
+and ``cfg_fill`` keep their values through the four beats, since they change
+only at a plane start. The first run reads h6 and h7 at the lane's issue and
+denominator stages, one and two cycles after beat 0, and h0 to h5 first at
+the numerator stage, 13 cycles after beat 0. Beat 3 is written 3 cycles after
+beat 0, so the transfer adds no cycle to the latency of section 7, and h0 to
+h5 are in place 10 cycles before their first read.
+
+The top takes the ready update into its launch registers (beat 0) and a hold
+register (h0 to h5) in the cycle of the plane start, and sends beats 1 to 3
+from the hold register. A pose commit in those cycles writes only the pose
+intake's ready buffer, which the next plane start takes. A second plane start
+cannot fall inside a transfer. The top waits until it has seen every lane
+drop ``coef_ready``, which it sees two cycles after beat 0 at the earliest,
+so even a lane that raised it again at once would let the next beat 0 come
+only after beat 3. No lane raises it before its plane's 32,000 runs have
+been issued.
+A core reset in the middle of a transfer resets the top's beat count and
+every lane together. The bank that was being written is left part old and
+part new, and no run reads it before the next plane start rewrites all four
+beats. Scan shift leaves the beat count and the banks in any state. A core
+reset must follow it before functional use, as after power-up.
 
 The lane issues at most one run per cycle, in row-major order, when all of
 these hold: it has a plane in progress, its credit count is above zero, and
@@ -411,7 +452,7 @@ synchronizers are used only through their wrappers.
    top    pwu_src_intake      AXI4-Stream slave, row and plane framing, errors
    top    pwu_pose_intake     eight-word pose update, pending and ready buffers
    top    pwu_row_dist        ring slots, window write broadcast, row counts
-   top    pwu_plane_seq       plane start, coefficient broadcast, latency capture
+   top    pwu_plane_seq       plane start, coefficient beats, latency capture
    top    pwu_strip_buf       strip writer, ping-pong pair and credit, per quarter
    top    pwu_strip_out       strip readout as AXI4-Stream master, per quarter
    top    pwu_apb_regs        APB register file and clock-domain crossings
@@ -571,6 +612,13 @@ hold the needed rows.
    total                                             31      29
    reserve                                           1       3
    ================================================  ======  ======
+
+The coefficient beats add no step. Beat 0 carries h6 and h7, which the run
+issue and the first run's Dn read. Beats 1 to 3 reach the lane in the cycles
+of the run issue, the Dn stage and the first reciprocal stage, and h0 to h5
+are read first by the numerators beside the reciprocal, ten cycles after
+beat 3 is written. The total therefore stays at 31 cycles at W = 8, with one
+cycle of reserve against the limit of 32.
 
 The testbench's latency run measured 31 cycles at W = 8 in R28, one below
 the limit of 32.
