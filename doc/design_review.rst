@@ -12,9 +12,10 @@ Outcrop-PWU design review
 The plan was reviewed by reading only, by reviewers who had no part in it.
 They worked concrete cases through it and reported each fault that they
 could show, with its failing case. Findings DR-1 to DR-13 come from the
-design review of the architecture plan and DR-14 to DR-18 from a second
-review of the plan. Every finding held, and each fix is now part of the
-specification.
+design review of the architecture plan, DR-14 to DR-18 from a second
+review of the plan, and DR-19 to DR-22 from the review of release 1.1's
+coefficient beats (section 4.3). Every finding held, and each fix is now
+part of the specification.
 
 2. Findings
 ===========
@@ -123,6 +124,23 @@ finding.
                     that fill the first 32-bit strip word. W =  cycles at W = 8 and 10, with 1 in reserve,
                     16 needs two runs a word, and W = 8 and 10  and 29 at W = 16 (section 7).
                     need four.
+   DR-19  medium    Beats 1 to 3 can come with no run in        The banks and the h7 issue copy are         ``late_source`` (plane 0
+                    flight, as in plane 0 after a reset with a  clocked by ``clk`` with a write enable,     issues 3,000 cycles
+                    late source. Banks behind the pipeline's    never by the pipeline gate (section 4.3).   after its beats, from
+                    clock gate would keep h0 to h5 unwritten                                                X banks)
+                    and the whole plane would be wrong.
+   DR-20  medium    The read cycle of h0 to h5 was given two    One table of the first run's reads from     ``workload`` and
+                    ways, and h6's second read at the products  beat 0 (cycles 2, 13, 14) and the rule      ``latency`` (a new pose
+                    stage was not listed. Read early, a stale   that no word of a bank is read before its   every plane); the
+                    h5 shifts a plane by rows with no flag.     beat's edge; only h7 has a single copy.     top's beats proved
+                                                                                                            (``formal``)
+   DR-21  low       The return from scan named only the core    Both resets asserted with ``scan_mode`` =   reset X-check from X
+                    reset, so a scrambled ``CTRL`` could start  0 before functional use (interface          at both levels
+                    planes with no software write.              description, section 8).
+   DR-22  medium    The reason for the change did not hold at   The change serves the 64% outline, and      placement and global
+                    the built 42% top, which routed the 256     section 8 and the floorplan check are       route of the top at
+                    wires. The change paid off only at a        re-derived for it.                          64% (R29)
+                    narrower west region.
    =====  ========  ==========================================  ==========================================  ==========================
 
 The floorplan check is ``scripts/check_floorplan.py``. Its results on the

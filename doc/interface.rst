@@ -427,7 +427,10 @@ with the configuration last staged.
 =======
 
 The scan ports are listed below. They are used in mode ``shift`` only.
-``scan_en`` and ``scan_mode`` must both be 0 in mode ``func``.
+``scan_en`` and ``scan_mode`` must both be 0 in mode ``func``. Shifting
+leaves every register, the APB registers included, in any state, so before
+functional use ``rst_n`` and ``presetn`` must both be asserted with
+``scan_mode`` = 0, as after power-up.
 
 .. table:: Scan ports
 
@@ -643,9 +646,10 @@ issue copy.
    3     3 after ``coef_valid``        3            h4                 h5
    ====  ============================  ===========  =================  =================
 
-A core reset in the middle of the beats leaves the bank being written
-incomplete. The next plane start writes all four beats again before any run
-reads that bank.
+Each beat leaves a launch register at the top, so the beats share the
+budget of ``coef_valid``. A core reset in the middle of the beats leaves the
+bank being written incomplete, and no run reads that bank before a plane
+start of its parity has written all four beats again.
 
 Window writes. Lane q writes the 32-bit half i of a beat on ``win_`` as
 window word w = 2 ``win_beat`` + i - 10 q + 3 when w is 0 to 15, and ignores

@@ -357,10 +357,11 @@ that bank at each stage, so the last runs of a plane finish with the plane's
 own coefficients, slot base and fill value while the next plane starts.
 
 The coefficient set moves in four beats of 64 bits on ``coef_data``, in four
-consecutive cycles, because the set changes once per plane and the 256 wires
-of a one-cycle transfer overflow the top's west region (section 8). The
-table below gives the beats. In each beat the even-numbered word is in bits
-31 to 0 and the other in bits 63 to 32.
+consecutive cycles. The set changes once per plane, and the 256 wires of a
+one-cycle transfer overflowed the top's west region at the 64% outline of
+section 8, which held release 1.0 at 42%. The beats leave 162 wires to all
+four lanes in place of 352. The table below gives the beats. In each beat
+the even-numbered word is in bits 31 to 0 and the other in bits 63 to 32.
 
 .. table:: Coefficient beats
 
@@ -375,11 +376,28 @@ table below gives the beats. In each beat the even-numbered word is in bits
 
 ``coef_beat`` is 0 in every other cycle. ``coef_parity``, ``coef_slot_base``
 and ``cfg_fill`` keep their values through the four beats, since they change
-only at a plane start. The first run reads h6 and h7 at the lane's issue and
-denominator stages, one and two cycles after beat 0, and h0 to h5 first at
-the numerator stage, 13 cycles after beat 0. Beat 3 is written 3 cycles after
-beat 0, so the transfer adds no cycle to the latency of section 7, and h0 to
-h5 are in place 10 cycles before their first read.
+only at a plane start. Every word but h7 is written into the bank of its
+plane's parity. h7 has one issue copy, because only the Dn stage reads it
+and the old plane's last read of it comes before the new plane's beat 0. The
+banks and the issue copy are clocked by ``clk`` with a write enable, not by
+the gated pipeline clock, so the beats are written when no run is in flight.
+
+The table below gives, for the first run of a plane, the cycle of each read
+of the coefficients, counted from the cycle of beat 0 at the lane's pins. A
+word of bank P is never read before the edge that ends its beat. Beat 3 ends
+at the edge that closes cycle 3, nine cycles before the first read of h0 to
+h5, so the transfer adds no cycle to the latency of section 7.
+
+.. table:: Coefficient reads of a plane's first run
+
+   =====  ============================================  ==============
+   Cycle  Stage                                         Words read
+   =====  ============================================  ==============
+   1      issue register (earliest issue)               none
+   2      Dn, edge 1 after the issue register           h6, h7
+   13     Nu and Nv, edge 12 after the issue register   h0 to h5
+   14     products and slopes, edge 13                  h0, h3, h6
+   =====  ============================================  ==============
 
 The top takes the ready update into its launch registers (beat 0) and a hold
 register (h0 to h5) in the cycle of the plane start, and sends beats 1 to 3
@@ -392,9 +410,11 @@ only after beat 3. No lane raises it before its plane's 32,000 runs have
 been issued.
 A core reset in the middle of a transfer resets the top's beat count and
 every lane together. The bank that was being written is left part old and
-part new, and no run reads it before the next plane start rewrites all four
-beats. Scan shift leaves the beat count and the banks in any state. A core
-reset must follow it before functional use, as after power-up.
+part new, and no run reads it before a plane start of its parity rewrites
+all four beats, which after the reset is the first plane for bank 0 and the
+second for bank 1. Scan shift leaves the beat count, the banks and the APB
+registers in any state. Before functional use both resets must be asserted
+with ``scan_mode`` = 0, as after power-up.
 
 The lane issues at most one run per cycle, in row-major order, when all of
 these hold: it has a plane in progress, its credit count is above zero, and
@@ -613,12 +633,12 @@ hold the needed rows.
    reserve                                           1       3
    ================================================  ======  ======
 
-The coefficient beats add no step. Beat 0 carries h6 and h7, which the run
-issue and the first run's Dn read. Beats 1 to 3 reach the lane in the cycles
-of the run issue, the Dn stage and the first reciprocal stage, and h0 to h5
-are read first by the numerators beside the reciprocal, ten cycles after
-beat 3 is written. The total therefore stays at 31 cycles at W = 8, with one
-cycle of reserve against the limit of 32.
+The coefficient beats add no step. Beat 0 carries h6 and h7, which the
+first run's Dn reads. Beats 1 to 3 reach the lane in the cycles of the run
+issue, the Dn stage and the first reciprocal stage, and h0 to h5 are read
+first by the numerators at the end of the reciprocal wait, nine cycles after
+beat 3 has been written (section 4.3). The total therefore stays at 31
+cycles at W = 8, with one cycle of reserve against the limit of 32.
 
 The testbench's latency run measured 31 cycles at W = 8 in R28, one below
 the limit of 32.
