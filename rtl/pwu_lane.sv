@@ -14,7 +14,8 @@ module pwu_lane
   input  logic                        coef_valid,
   input  logic                        coef_parity,
   input  logic [5:0]                  coef_slot_base,
-  input  logic [255:0]                coef_data,
+  input  logic [63:0]                 coef_data,
+  input  logic [1:0]                  coef_beat,
   input  logic                        cfg_fill,
   output logic                        coef_ready,
 
@@ -139,6 +140,7 @@ module pwu_lane
     .coef_parity      (coef_parity),
     .coef_slot_base   (coef_slot_base),
     .coef_data        (coef_data),
+    .coef_beat        (coef_beat),
     .cfg_fill         (cfg_fill),
     .coef_ready       (coef_ready),
     .row_wr_count     (row_wr_count),

@@ -12,7 +12,8 @@ module pwu_lane_ctrl
   input  logic                   coef_valid,
   input  logic                   coef_parity,
   input  logic [5:0]             coef_slot_base,
-  input  logic [255:0]           coef_data,
+  input  logic [63:0]            coef_data,
+  input  logic [1:0]             coef_beat,
   input  logic                   cfg_fill,
   output logic                   coef_ready,
 
@@ -60,11 +61,21 @@ module pwu_lane_ctrl
   // h7 is read only at the first pipeline stage. A new plane is written at
   // the earliest in the cycle after the old plane's last issue, when that
   // stage has already taken the old value, so one copy is enough.
+  //
+  // h0 to h5 arrive on beats 1 to 3, up to three edges after coef_valid.
+  // The plane's first run reads them no earlier than stage 11, about 13
+  // cycles after coef_valid, so they are always in the bank by then.
   always_ff @(posedge clk) begin
     if (coef_valid) begin
-      bank_coef[coef_parity] <= coef_data[223:0];
-      issue_h7               <= coef_data[255:224];
+      bank_coef[coef_parity][6] <= coef_data[31:0];
+      issue_h7                  <= coef_data[63:32];
     end
+    case (coef_beat)
+      2'd1:    bank_coef[coef_parity][1:0] <= coef_data;
+      2'd2:    bank_coef[coef_parity][3:2] <= coef_data;
+      2'd3:    bank_coef[coef_parity][5:4] <= coef_data;
+      default: ;
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

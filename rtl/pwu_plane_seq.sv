@@ -22,7 +22,8 @@ module pwu_plane_seq (
   output logic         coef_valid,
   output logic         coef_parity,
   output logic [5:0]   coef_slot_base,
-  output logic [255:0] coef_data,
+  output logic [63:0]  coef_data,
+  output logic [1:0]   coef_beat,
   output logic         cfg_fill,
   output logic         plane_started,
 
@@ -52,26 +53,40 @@ module pwu_plane_seq (
   // Plane start and launch registers
   // --------------------------------------------------------------------------
 
+  // h6 and h7 leave first, with coef_valid, because the plane's first Dn
+  // needs them. h0 to h5 wait in the hold register and follow as beats 1 to
+  // 3 on the next three edges.
+  logic [2:0][63:0] coef_hold;
+  logic             beat_launch;
+
+  assign beat_launch = coef_valid || (coef_beat == 2'd1) || (coef_beat == 2'd2);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_valid     <= 1'b0;
+      coef_beat      <= '0;
       coef_parity    <= 1'b0;
       coef_slot_base <= '0;
       coef_data      <= '0;
+      coef_hold      <= '0;
       cfg_fill       <= 1'b0;
       next_parity    <= 1'b0;
       plane_started  <= 1'b0;
       planes         <= '0;
     end else begin
       coef_valid <= take;
+      coef_beat  <= beat_launch ? coef_beat + 2'd1 : 2'd0;
       if (take) begin
         coef_parity    <= next_parity;
         coef_slot_base <= {next_parity, 5'd0};
-        coef_data      <= ready_coef;
+        coef_data      <= ready_coef[255:192];
+        coef_hold      <= ready_coef[191:0];
         cfg_fill       <= stage_fill;
         next_parity    <= !next_parity;
         plane_started  <= 1'b1;
         planes         <= planes + 32'd1;
+      end else if (beat_launch) begin
+        coef_data <= coef_hold[coef_beat];
       end
     end
   end

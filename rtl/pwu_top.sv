@@ -98,7 +98,8 @@ module pwu_top
   logic                            coef_valid;
   logic                            coef_parity;
   logic [5:0]                      coef_slot_base;
-  logic [255:0]                    coef_data;
+  logic [63:0]                     coef_data;
+  logic [1:0]                      coef_beat;
   logic                            cfg_fill;
   logic                            win_valid;
   logic [5:0]                      win_slot;
@@ -245,6 +246,7 @@ module pwu_top
     .coef_parity       (coef_parity),
     .coef_slot_base    (coef_slot_base),
     .coef_data         (coef_data),
+    .coef_beat         (coef_beat),
     .cfg_fill          (cfg_fill),
     .plane_started     (plane_started),
     .first_write       (first_write),
@@ -298,6 +300,7 @@ module pwu_top
     .coef_parity      (coef_parity),
     .coef_slot_base   (coef_slot_base),
     .coef_data        (coef_data),
+    .coef_beat        (coef_beat),
     .cfg_fill         (cfg_fill),
     .coef_ready       (lane_coef_ready[0]),
     .win_valid        (win_valid),
@@ -326,6 +329,7 @@ module pwu_top
     .coef_parity      (coef_parity),
     .coef_slot_base   (coef_slot_base),
     .coef_data        (coef_data),
+    .coef_beat        (coef_beat),
     .cfg_fill         (cfg_fill),
     .coef_ready       (lane_coef_ready[1]),
     .win_valid        (win_valid),
@@ -354,6 +358,7 @@ module pwu_top
     .coef_parity      (coef_parity),
     .coef_slot_base   (coef_slot_base),
     .coef_data        (coef_data),
+    .coef_beat        (coef_beat),
     .cfg_fill         (cfg_fill),
     .coef_ready       (lane_coef_ready[2]),
     .win_valid        (win_valid),
@@ -382,6 +387,7 @@ module pwu_top
     .coef_parity      (coef_parity),
     .coef_slot_base   (coef_slot_base),
     .coef_data        (coef_data),
+    .coef_beat        (coef_beat),
     .cfg_fill         (cfg_fill),
     .coef_ready       (lane_coef_ready[3]),
     .win_valid        (win_valid),
