@@ -38,7 +38,7 @@ set_input_delay  {*}$clk_edge -max 2.40 $reset_inputs
 set_input_delay  {*}$clk_edge -min 0.00 $reset_inputs
 
 # Plane start, coefficients and configuration from the broadcast registers
-set plane_inputs [get_ports {lane_index* coef_valid coef_parity coef_slot_base* coef_data* cfg_*}]
+set plane_inputs [get_ports {lane_index* coef_valid coef_parity coef_slot_base* coef_data* coef_beat* cfg_*}]
 set_input_delay  {*}$clk_edge -max 1.80 $plane_inputs
 set_input_delay  {*}$clk_edge -min 0.00 $plane_inputs
 

@@ -33,7 +33,8 @@ proc hold_to_budget {pins budget} {
 
 # Coefficients, configuration, window writes and row counts, west edge
 hold_to_budget [get_pins {u_lane*/coef_valid u_lane*/coef_parity u_lane*/coef_slot_base*
-                          u_lane*/coef_data* u_lane*/cfg_* u_lane*/win_* u_lane*/row_wr_*}] 1.80
+                          u_lane*/coef_data* u_lane*/coef_beat* u_lane*/cfg_* u_lane*/win_*
+                          u_lane*/row_wr_*}] 1.80
 
 # Core reset release
 hold_to_budget [get_pins u_lane*/rst_n] 2.40

@@ -16,7 +16,7 @@ ACROSS = ("Metal3", "Metal5")
 GROUPS = ("broadcast", "lane", "local", "clock", "scan", "reset")
 
 # Lane pins by group. Every other lane pin is the lane's own.
-BROADCAST = ("coef_data", "coef_valid", "coef_parity", "coef_slot_base", "cfg_fill",
+BROADCAST = ("coef_data", "coef_beat", "coef_valid", "coef_parity", "coef_slot_base", "cfg_fill",
              "win_valid", "win_slot", "win_beat", "win_data", "row_wr_count", "row_wr_parity")
 LANE_SCAN = ("scan_en", "scan_in", "scan_out")
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)\w*$")
