@@ -50,7 +50,8 @@ levels), ``reset_xcheck.rst`` (four-state reset), ``flat_timing.rst`` (the
 top with the four lanes and the lane budgets), ``serializer_drain.rst``
 (plane time against serializer pace), ``eco_stage.rst`` (the post-route ECO
 stage), ``handoff_views.rst`` (the hand-off views and their read-back) and
-``formal_pose_commit.rst`` (the proof of the pose commit at plane start).
+``formal_pose_commit.rst`` (the proof of the pose commit at plane start and
+of the coefficient beats).
 ``signoff.csv`` holds the figures that sign-off recorded for each level in
 R28. ``pwu_lane_placed.png`` and ``pwu_top_placed.png`` are the placed
 layout pictures and ``pwu_top_routed.png`` the routed top, all of R28 (made
@@ -66,6 +67,6 @@ nets the lane SPEF names otherwise and on a table with an untimed pin,
 ``check_ir_split.py`` when given two lane reports and no top report, the
 views check on broken copies of the views (``make views-check-broken``), the
 reset runs on the routed netlists on a seeded fault (``make
-gatesim-final-broken``), the proof on a seeded fault (``make
+gatesim-final-broken``), the proof on two seeded faults (``make
 formal-broken``), and the ECO stage on a trial that left router violations
 over placed obstructions.
