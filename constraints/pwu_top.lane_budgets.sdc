@@ -14,10 +14,12 @@
 # between that register and the lane's mean arrival (up to 0.24 ns was
 # measured on the routed top) and the detour of the detailed route over the
 # global route's estimate (up to 0.35 ns on the longest broadcast nets): 0.50
-# ns in all. The early bound keeps 0.10 ns, the skew at the fast corner. The
-# lane's own share of each path is signed off with the lane.
+# ns in all. In the 64% outline the broadcast to the outer lanes read up to
+# 0.55 ns slower on sign-off's parasitics than the layout's own estimate, so
+# the reserve is 0.60 ns. The early bound keeps 0.10 ns, the skew at the fast
+# corner. The lane's own share of each path is signed off with the lane.
 
-set lane_late_reserve  0.50
+set lane_late_reserve  0.60
 set lane_early_reserve 0.10
 
 proc hold_to_budget {pins budget} {
@@ -73,11 +75,11 @@ proc capture_within_budget {pins budget} {
 # Plane ready, retired rows and status counters, west edge
 capture_within_budget [get_pins {u_lane*/coef_ready u_lane*/row_ret_* u_lane*/stat_*}] 1.80
 
-# The capture registers of the status counters and the retired rows are
-# clocked up to 0.15 ns after the lanes' mean, so their wires must also hold
-# the data that long
+# Every capture register stands beside its lane pin and is clocked up to
+# 0.15 ns after the lanes' mean, so each wire must also hold the data that long
 set_min_delay -ignore_clock_latency [expr {$lane_early_reserve + $lane_mean_offset}] \
-  -from [get_pins {u_lane*/stat_* u_lane*/row_ret_*}] -to [all_registers -data_pins]
+  -from [get_pins {u_lane*/coef_ready u_lane*/stat_* u_lane*/row_ret_* u_lane*/run_valid
+                   u_lane*/run_first u_lane*/run_data*}] -to [all_registers -data_pins]
 
 # Output runs, east edge
 capture_within_budget [get_pins {u_lane*/run_valid u_lane*/run_first u_lane*/run_data*}] 1.30

@@ -10,6 +10,11 @@ open_stage 3_pdn
 # builds the trees anew once the cells are placed.
 remove_buffers
 
+# Repairs after placement add about a quarter to the top's cell area, and
+# their buffers go beside the nets that they repair. Padding during global
+# placement keeps room for them where the logic is densest.
+set_placement_padding -global -right $place_padding_sites
+
 set options [list -density $place_density -routability_driven]
 if {$place_timing_driven} {
   lappend options -timing_driven

@@ -17,7 +17,8 @@ foreach {layer share} $route_adjustments {
 }
 
 file mkdir $build_dir/reports
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 8_global_route_before_repair $build_dir/reports/global_route_before_repair.rpt
 
@@ -40,8 +41,13 @@ estimate_parasitics -global_routing
 # Diodes go in with the routes open for them, and the routes of the nets
 # they join are redone. The router writes its congestion report only while
 # edges overflow, so a report left after this last route stops the flow
-# ahead of detailed routing.
+# ahead of detailed routing. Markers of the first route are removed first,
+# because the router writes them into the last route's report too.
 file delete -force $build_dir/reports/congestion.rpt
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL" && $markers ne ""} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement

@@ -30,6 +30,11 @@ set sram_columns         {w0 west w1 east}
 
 # Every pin on the west edge but the run interface
 set pin_layers           {Metal3 Metal5}
+
+# The west pins are spread over the whole edge. Placed by wire length alone
+# they gathered in bands, and at the top the wires that turn into a band
+# crossed the upright broadcast in the same gcells and overflowed there.
+set pin_spacing          3.36
 set east_pins            {run_valid run_first run_data* run_credit}
 set clock_pins           {clk rst_n}
 
@@ -59,6 +64,8 @@ set scan_enable_port     scan_en
 
 set signal_layers        Metal2-Metal5
 set place_density        0.70
+set place_padding_sites  0
+set capture_at_block_pins 0
 set place_timing_driven  1
 
 # ----------------------------------------------------------------------------
@@ -109,3 +116,8 @@ set antenna_cell         sg13g2_antennanp
 set antenna_margin       10
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations     64
+
+# Rounds against overflow at the first global route. The router otherwise
+# stops once the last edge over its reserve still has free tracks, and the
+# marker it leaves stops the flow after the antenna route.
+set route_congestion_iterations 100

@@ -121,6 +121,6 @@ place_pin -pin_name rst_n -layer Metal3 -location [list 0 [expr {$mid_y + 1.26}]
 set_io_pin_constraint -pin_names $east_ports -region right:*
 set_io_pin_constraint -pin_names $west_ports -region left:*
 place_pins -hor_layers $pin_layers -ver_layers Metal4 -corner_avoidance 10 \
-  -write_pin_placement $build_dir/pins.tcl
+  -min_distance $pin_spacing -write_pin_placement $build_dir/pins.tcl
 
 save_stage 1_floorplan

@@ -19,12 +19,11 @@ set ocv_derate           0.05
 # The west width is derived at the floorplan from this one, so that the
 # netlist with scan fills the target share of the rows outside the lane
 # stack. The west region is bound by wires, not area, because the broadcast
-# to the four lanes runs the height of the die there. With its rows fed from
-# the west edge alone, the global route closed at 48% (a west region of
-# 177.60 um) before the capture registers and the lane budget repairs, and
-# overflowed by 2,705 tracks at 48% and 10 at 45% after them; 42% routes.
-set utilization_target   0.42
-set west_width           284.16
+# to the four lanes runs the height of the die there. With the coefficients
+# sent in four beats it carries about 300 upright wires against about 395
+# usable tracks, and the 64% outline routes.
+set utilization_target   0.64
+set west_width           113.28
 set east_width           339.84
 set die_margin_y         15.54
 set lane_channel         30.24
@@ -81,6 +80,8 @@ set scan_enable_port     scan_en
 
 set signal_layers        Metal2-TopMetal1
 set place_density        0.72
+set place_padding_sites  1
+set capture_at_block_pins 1
 
 # Timing-driven placement repairs the top's long west-to-east nets while the
 # cells still sit in a heap, which took 40% more area and ended 3 ns worse
