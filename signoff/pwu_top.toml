@@ -150,3 +150,13 @@ scheme = "other"
 from   = ["rst_n", "presetn", "u_apb_regs.cfg_request", "u_apb_regs.cfg_ack", "u_apb_regs.read_request", "u_apb_regs.read_ack"]
 modes  = ["shift"]
 reason = "in scan shift scan_mode holds both synchronized resets inactive and every second synchronizer stage takes scan data, so no value that crosses is used"
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# The kit's extra rules are left out at the top, as the release bar leaves
+# them out over 10,000 cells: with them the top's DRC took over three hours
+# of a four-hour run. The lane runs them on its own GDS.
+[decks]
+extra_rules = false
