@@ -54,8 +54,8 @@ module pwu_plane_seq (
   // --------------------------------------------------------------------------
 
   // h6 and h7 leave first, with coef_valid, because the plane's first Dn
-  // needs them. h0 to h5 wait in the hold register and follow as beats 1 to
-  // 3 on the next three edges.
+  // needs them. h0 to h5 wait in the hold register and shift out of it as
+  // beats 1 to 3 on the next three edges.
   logic [2:0][63:0] coef_hold;
   logic             beat_launch;
 
@@ -86,7 +86,8 @@ module pwu_plane_seq (
         plane_started  <= 1'b1;
         planes         <= planes + 32'd1;
       end else if (beat_launch) begin
-        coef_data <= coef_hold[coef_beat];
+        coef_data <= coef_hold[0];
+        coef_hold <= coef_hold >> 64;
       end
     end
   end
