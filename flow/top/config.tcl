@@ -26,7 +26,12 @@ set utilization_target   0.64
 set west_width           113.28
 set east_width           339.84
 set die_margin_y         15.54
-set lane_channel         30.24
+# The channels between the lanes carry repeaters, the clock trunk and a few
+# nets from west to east, and their rows count in the top's own area. At six
+# rows rather than eight they give that area to the west region, which is
+# 5.8 um wider at the same 64%, and the final global route then has no edge
+# over its reserve.
+set lane_channel         22.68
 set macro_halo           5.04
 set lane_orient          R0
 set channel_density      20
