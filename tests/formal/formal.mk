@@ -85,7 +85,7 @@ FORMAL_SEEDED_BEATS := $(FORMAL_DIR)/fault_beats/pwu_plane_seq.sv
 
 formal-broken-beats: $(FORMAL_SOURCES)
 	@mkdir -p $(dir $(FORMAL_SEEDED_BEATS))
-	@sed 's/^\(        coef_data <= \)coef_hold\[coef_beat\];$$/\1ready_coef[64*coef_beat +: 64];/' \
+	@sed 's/^\(        coef_data <= \)coef_hold\[0\];$$/\1ready_coef[64*coef_beat +: 64];/' \
 	  rtl/pwu_plane_seq.sv > $(FORMAL_SEEDED_BEATS)
 	@$(call formal_seeded_check,rtl/pwu_plane_seq.sv,$(FORMAL_SEEDED_BEATS))
 	@$(call formal_run,seeded_beats)
