@@ -82,6 +82,60 @@ if {$capture_at_block_pins} {
 # lanes on one broadcast wire take hundreds of repeaters.
 buffer_ports -inputs -outputs
 
+# The reset pins of hardened blocks keep the synchronizer's own net, and
+# every other load of that net moves behind a buffer. Left among the
+# top's registers, a lane's reset pin hung nine buffers deep in their tree
+# and reached u_lane2 at 2.394 ns against its budget of 2.4 ns.
+if {[info exists block_reset_pins]} {
+  set block_pins [get_pins $block_reset_pins]
+  set others {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [lindex $block_pins 0]]] {
+    if {[get_property $pin direction] eq "input" && $pin ni $block_pins} {
+      lappend others $pin
+    }
+  }
+  insert_buffer -load_pins $others -buffer_cell $reset_buffer -buffer_name register_reset \
+    -net_name register_reset
+  puts "reset loads moved behind a buffer: [llength $others]"
+
+  # The gate that drives those pins, and the synchronizer registers behind
+  # it, stand beside the block edge level with the middle of the pins, so
+  # that the release travels at most half the height of the block stack
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set net   [[$block findITerm [get_full_name [lindex $block_pins 0]]] getNet]
+  set pin_x {}
+  set pin_y {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pin_x $x
+      lappend pin_y $y
+    }
+  }
+  set x [expr {[tcl::mathfunc::min {*}$pin_x] - int(($macro_halo + 4.0) * $dbu)}]
+  set y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2}]
+  set cell [[$net getFirstOutput] getInst]
+  for {set depth 0} {$depth < 3 && $cell ne "NULL"} {incr depth} {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    puts "placed beside the block reset pins: [$cell getName]"
+    set next "NULL"
+    foreach iterm [$cell getITerms] {
+      set input_net [$iterm getNet]
+      if {![$iterm isInputSignal] || $input_net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SCD SCE}} {
+        continue
+      }
+      set source [$input_net getFirstOutput]
+      if {$source ne "NULL" && [[[$source getInst] getMaster] isSequential]} {
+        set next [$source getInst]
+      }
+    }
+    set cell $next
+    set x [expr {$x - int(4.0 * $dbu)}]
+  }
+}
+
 # Slew, load and fanout repair buffers scan_en, the resets and the long
 # chain wires, all of which reach thousands of pins
 estimate_parasitics -placement

@@ -87,6 +87,8 @@ set signal_layers        Metal2-TopMetal1
 set place_density        0.72
 set place_padding_sites  1
 set capture_at_block_pins 1
+set block_reset_pins     {u_lane*/rst_n}
+set reset_buffer         sg13g2_buf_16
 
 # Timing-driven placement repairs the top's long west-to-east nets while the
 # cells still sit in a heap, which took 40% more area and ended 3 ns worse
