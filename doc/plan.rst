@@ -662,39 +662,48 @@ plane's first issue, about five cycles, one of them for the top's capture of
 Utilization here is standard-cell area over a region's free area (its core
 less macro footprints and halos), measured by the project's own script.
 Sign-off's figure, which counts macros and at the top the lanes, is reported
-beside it. Each lane is derived at 62% from its synthesis with scan, which
-gives 2,888.16 x 419.58 um (1.212 mm2). Derived at 64% of its own rows, the
-top has a die of 3,341.28 x 1,800.12 um (6.015 mm2, within the goal of
-6,075,000 um2), but its west region of 113.28 um overflows global routing,
-because the broadcast to the four lanes runs the height of the die there.
-Three attempts did not route that outline with timing met: the utilization
-and density trials of R21, the TopMetal1 grid fed from the west edge of R25
-and the broadcast over the lanes of R26. The top is therefore built at 42% of
-its own rows (R27), which gives a west region of 217.44 um and a die of
-3,445.44 x 1,800.12 um (6.202 mm2, aspect 1.91). The release run R28 built
-this floorplan, and its die area is left open against the goal.
+beside it. Each lane is derived at 62% from its synthesis with scan
+(469,316 um2), which gives 2,833.92 x 419.58 um (1.189 mm2). The top is
+derived at 64% of its own rows from its synthesis with scan (225,884 um2).
+Its rows lie in the west region, in the channels between the lanes and in
+the east region, and only the west region's width follows from the target,
+because the lane stack and the strip SRAM pairs fix the rest. The channels
+are six rows (22.68 um) wide, since their rows are nearly empty and count in
+the top's own area. The west region is then 122.40 um wide and the die
+3,296.16 x 1,777.44 um (5.859 mm2, aspect 1.85), within the goal of
+6,075,000 um2.
+
+The west region is bound by wires, not area, because the broadcast to the
+four lanes climbs the whole height of the die there. With the coefficients
+in four beats (section 4.3) a cut across the region carries 306 wires on
+average against 395 usable tracks (R29). Release 1.0 sent the coefficients in
+one cycle, with about 500 wires against 400 tracks at this width (R24), and
+was built at 42% after three attempts at 64% (R21, R25, R26). The 64%
+outline routes with the lanes' west pins spread over the whole edge, the
+capture registers of the lane outputs beside their pins and the six-row
+channels (R30).
 
 The west region's rows are fed from a TopMetal1 strap pair at the die's west
-edge and a further pair every 180 um of rail (a second pair from
-x 181.16 um at 42%), so that no strap stands in the broadcast's path
-(R25). The straps over the channels and the east region keep the core
-grid's 37.8 um pitch. The regions of the built floorplan are listed below,
-with the coordinates of ``build/top/final.def`` in R28.
+edge, so that no strap stands in the broadcast's path (R25). The straps over
+the channels and the east region keep the core grid's 37.8 um pitch. The
+regions of the built floorplan are listed below, with the coordinates of
+``build/top/final.def`` of commit e13fcda.
 
 .. table:: Floorplan regions
 
    =============  =======================================  ==============================================
    Region         Place (um)                               Contents
    =============  =======================================  ==============================================
-   die            3,445.44 x 1,800.12                      the whole block
-   west region    x 0 to 217.44                            source and pose intake, distributor, plane
-                                                           sequencer, broadcast registers, APB file at
-                                                           the south-west corner
-   lanes          x 217.44 to 3,105.60, y 15.54 to         u_lane0 at the south to u_lane3 at the north,
-                  1,784.58, 30.24 um channels              all R0
-   east region    x 3,105.60 to 3,445.44                   strip SRAM pairs level with their lanes (R90
-                                                           column from x 3,115.68, R270 column from
-                                                           x 3,321.60), strip writers and readout, strip
+   die            3,296.16 x 1,777.44                      the whole block
+   west region    x 0 to 122.40                            source and pose intake, distributor, plane
+                                                           sequencer, broadcast registers, reset
+                                                           synchronizer level with the lanes' middle,
+                                                           APB file at the south-west corner
+   lanes          x 122.40 to 2,956.32, y 15.54 to         u_lane0 at the south to u_lane3 at the north,
+                  1,761.90, 22.68 um channels              all R0
+   east region    x 2,956.32 to 3,296.16                   strip SRAM pairs level with their lanes (R90
+                                                           column from x 2,966.40, R270 column from
+                                                           x 3,172.32), strip writers and readout, strip
                                                            pins east
    =============  =======================================  ==============================================
 
