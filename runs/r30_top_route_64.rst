@@ -142,6 +142,19 @@ because the gate stood where the top's registers had drawn it.
    after placement repairs            77.8% (ceiling 70%, listed)
    =================================  ==============================
 
+The flat run of this layout found 6 budget misses, all small:
+``run_credit`` into ``u_lane0`` and ``u_lane1`` arrives at 1.006 and 1.015 ns
+against 1.0 ns at the slow corner in both modes, and ``u_lane0``'s
+``scan_out`` reaches the top 26 ps early at the typical corner in both modes.
+The run-credit registers in the east region are clocked 0.57 ns after the
+lanes' mean as the flat run counts it, where the layout's reserve allows
+0.24 ns. A trial that delayed each lane's clock pin by four ``sg13g2_buf_8``
+(0.43 ns at the slow corner) moved the misses to the other side: the run
+outputs of ``u_lane2`` and ``u_lane3`` reached their capture registers at
+up to 1.422 ns against 1.3 ns, and 16 budgets were missed. It is not kept,
+and the six misses are listed in the pending list. Crossing slack stayed
+positive in every session.
+
 The repairs after placement still take the top's rows to 77.8%, over the
 check's ceiling of 70%, and that item stays in the pending list. Sign-off of
 this layout is R31.
