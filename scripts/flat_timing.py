@@ -283,6 +283,8 @@ parser.add_argument("--budgets", required=True, help="the lane's sign-off config
 parser.add_argument("--lane-sdc", action="append", required=True, metavar="MODE=SDC")
 parser.add_argument("-o", "--output", required=True)
 parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--budget-key", default=BUDGET_KEY,
+                    help="pending key that lists this run's budget misses")
 args = parser.parse_args()
 
 # Budget misses pass while the pending list names them; a crossing path with
@@ -383,11 +385,11 @@ for miss in path_misses[:40]:
     print("  " + miss)
 print(f"{len(path_misses)} crossing, untimed or parasitics misses, {len(budget_misses)} budget misses")
 failed = bool(path_misses)
-if budget_misses and BUDGET_KEY in pending:
-    print(f"budget misses listed under {BUDGET_KEY}")
+if budget_misses and args.budget_key in pending:
+    print(f"budget misses listed under {args.budget_key}")
 elif budget_misses:
     failed = True
-elif BUDGET_KEY in pending:
-    print(f"no budget miss, so the row {BUDGET_KEY} must be removed")
+elif args.budget_key in pending:
+    print(f"no budget miss, so the row {args.budget_key} must be removed")
     failed = True
 sys.exit(1 if failed else 0)
