@@ -260,7 +260,7 @@ flat_folder = $(FLAT_DIR)/$(FLAT_RUN)_$(subst -,_,$(1))
 flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 	$(PYTHON) scripts/flat_timing.py $(foreach s,$(FLAT_SESSIONS),--session $(call flat_folder,$(s))) \
 	  --budgets signoff/pwu_lane.toml $(foreach m,$(FLAT_MODES),--lane-sdc $(m)=constraints/pwu_lane.$(m).sdc) \
-	  -o $(FLAT_DIR)/$(FLAT_RUN)_report.txt
+	  --budget-key flat_timing_$(FLAT_RUN)_lane_budgets -o $(FLAT_DIR)/$(FLAT_RUN)_report.txt
 
 # The same run on sign-off's extraction, once sign-off has run on both levels
 flat-timing-signoff:
