@@ -19,15 +19,17 @@ edge. The ports, registers and transfer rules are given in the interface
 description. These notes cover what the chip around the block must provide
 and what it receives.
 
-The figures come from the release run R28 (``runs/r28_release_signoff.rst``),
-which built commit 0ca8417 from an empty build folder and ran the whole
-sign-off on it. Its routed levels are the lane with netlist
-``build/lane/final.v`` 9d3a680569e6 and the top with ``build/top/final.v``
-a42e4321ace8, the same layouts as R27 (netlists and other files are named by
-the first 12 digits of their SHA-256). Sign-off passed ``pwu_lane`` and left
-``pwu_top`` open on two items, the top's surviving mutants (25 of 30 caught
-against 26) and its die area (6,202,205 um2 against at most 6,075,000).
-Other figures are derived from the specification or name their run record.
+The figures come from the release run R32 (run record "R32 Release build
+and sign-off of both levels"), which built commit cc600e2 from an empty
+build folder and ran the whole sign-off on it. Its routed levels are the
+lane with netlist ``build/lane/final.v`` c0f1bab0bffa and the top with
+``build/top/final.v`` 4c1d7966ae39 (netlists and other files are named by
+the first 12 digits of their SHA-256), and sign-off gave the figures that
+R31 had recorded for the same layouts. Sign-off passed ``pwu_lane`` and
+left ``pwu_top`` open on one item, the top's surviving mutants (24 of 30
+caught against 26). One step of the run failed, the flat run on sign-off's
+parasitics (section 12.2). Other figures are derived from the specification
+or name their run record.
 
 2. Outline and pins
 ===================
@@ -35,24 +37,28 @@ Other figures are derived from the specification or name their run record.
 2.1 Outline
 -----------
 
-The die is 3,445.44 x 1,800.12 um (6.20 mm2, aspect ratio 1.91), from
-``build/top/final.def``. The floorplan derives the west region's width so
-that the top's own cells fill 42% of the rows outside the lane stack
-(``build/top/outline.rpt``). The global route overflowed at 48% and 45%
-and closed at 42% (R27), and R28 built that outline. The regions are listed
-below.
+The die is 3,296.16 x 1,777.44 um (5.859 mm2, aspect ratio 1.85), from
+``build/top/final.def`` of R32. The floorplan derives the west region's
+width so that the top's own cells with scan fill 64% of the rows outside
+the lane stack (225,884 of 353,242 um2 in ``build/top/outline.rpt``), which
+gives 122.40 um. R29 placed the top at that outline once the coefficients
+moved in beats, and R30 routed it with the lanes' west pins spread along
+the edge, the capture registers of the lane outputs beside their pins and
+channels of 22.68 um between the lanes. R32 built the same outline. The
+regions are listed below.
 
 .. table:: Regions
 
    ============  ====================  ====================  ==================================================
    Region        x (um)                y (um)                Contents
    ============  ====================  ====================  ==================================================
-   west region   0 to 217.44           0 to 1,800.12         source and pose intake, distributor, plane
-                                                             sequencer, broadcast registers, APB register file
-                                                             in the south-west corner
-   lanes         217.44 to 3,105.60    15.54 to 1,784.58     ``u_lane0`` at the south to ``u_lane3`` at the
-                                                             north, 30.24 um channels between them
-   east region   3,105.60 to 3,445.44  0 to 1,800.12         strip SRAM pairs beside their lanes, strip writers
+   west region   0 to 122.40           0 to 1,777.44         source and pose intake, distributor, plane
+                                                             sequencer, broadcast registers, core reset
+                                                             synchronizer level with the middle of the lane
+                                                             stack, APB register file in the south-west corner
+   lanes         122.40 to 2,956.32    15.54 to 1,761.90     ``u_lane0`` at the south to ``u_lane3`` at the
+                                                             north, 22.68 um channels between them
+   east region   2,956.32 to 3,296.16  0 to 1,777.44         strip SRAM pairs beside their lanes, strip writers
                                                              and readout
    ============  ====================  ====================  ==================================================
 
@@ -62,8 +68,8 @@ below.
 The block has 380 signal pins, 181 inputs and 199 outputs, and the supply
 pins of section 9. Every signal pin is a shape 0.20 um wide along its edge
 that reaches 0.72 um into the die. The north edge has no pins. The table
-below gives each interface's pins as placed in ``build/top/final.def``, with
-the span of the pin centers along the edge. The top's abstract
+below gives each interface's pins as placed in ``build/top/final.def`` of
+R32, with the span of the pin centers along the edge. The top's abstract
 (``build/top/pwu_top.lef``) holds the same 380 shapes.
 
 .. table:: Pins by interface
@@ -71,27 +77,27 @@ the span of the pin centers along the edge. The top's abstract
    ========================================  ===========  =====  ============================  ========================
    Pins                                      In, out      Edge   Layers                        Span (um)
    ========================================  ===========  =====  ============================  ========================
-   ``pose_*``                                34, 1        west   Metal3 (31), Metal5 (4)       y 774.90 to 1,073.94
-   ``clk``                                   1, 0         west   Metal5                        y 900.06
-   ``rst_n``                                 1, 0         west   Metal3                        y 901.32
-   ``src_*``                                 67, 1        west   Metal3 (52), Metal5 (16)      y 1,231.86 to 1,378.02
+   ``src_*``                                 67, 1        west   Metal3 (57), Metal5 (11)      y 529.62 to 674.94
+   ``clk``                                   1, 0         west   Metal5                        y 888.72
+   ``rst_n``                                 1, 0         west   Metal3                        y 889.98
+   ``pose_*``                                34, 1        west   Metal3 (34), Metal5 (1)       y 1,048.74 to 1,591.38
    ``strip0_*``                              1, 35        east   Metal5                        y 35.70 to 414.96
-   ``strip1_*``                              1, 35        east   Metal5                        y 485.52 to 864.78
-   ``strip2_*``                              1, 35        east   Metal5                        y 935.34 to 1,314.60
-   ``strip3_*``                              1, 35        east   Metal5                        y 1,385.16 to 1,764.42
-   ``pclk``                                  1, 0         south  Metal4                        x 54.24
-   ``presetn``                               1, 0         south  Metal2                        x 55.68
-   ``apb_*``                                 47, 34       south  Metal2 (55), Metal4 (26)      x 92.64 to 205.92
-   ``scan_mode``                             1, 0         south  Metal2                        x 217.44
-   ``scan_in[19:0]``, ``scan_out[19:0]``     20, 20       south  Metal2 (20), Metal4 (20)      x 217.44 to 236.64
-   ``scan_en``                               1, 0         south  Metal2                        x 341.28
-   ``scan_out[22:20]``                       0, 3         south  Metal2 (2), Metal4 (1)        x 571.68 to 574.56
-   ``scan_in[22:20]``                        3, 0         south  Metal2 (2), Metal4 (1)        x 615.84 to 616.80
+   ``strip1_*``                              1, 35        east   Metal5                        y 477.96 to 857.22
+   ``strip2_*``                              1, 35        east   Metal5                        y 920.22 to 1,299.48
+   ``strip3_*``                              1, 35        east   Metal5                        y 1,362.48 to 1,741.74
+   ``apb_*``                                 47, 34       south  Metal2 (54), Metal4 (27)      x 11.04 to 114.72
+   ``pclk``                                  1, 0         south  Metal4                        x 30.72
+   ``presetn``                               1, 0         south  Metal2                        x 32.16
+   ``scan_mode``                             1, 0         south  Metal2                        x 122.40
+   ``scan_in[19:0]``, ``scan_out[19:0]``     20, 20       south  Metal2 (20), Metal4 (20)      x 122.40 to 141.60
+   ``scan_en``                               1, 0         south  Metal2                        x 249.12
+   ``scan_out[22:20]``                       0, 3         south  Metal2 (1), Metal4 (2)        x 460.32 to 464.16
+   ``scan_in[22:20]``                        3, 0         south  Metal2 (2), Metal4 (1)        x 520.80 to 521.76
    ========================================  ===========  =====  ============================  ========================
 
 ``clk`` and ``rst_n`` enter in the channel between ``u_lane1`` and
-``u_lane2`` (y 884.94 to 915.18), with the pose pins on both sides of them.
-Each strip bus lies within the height of its own lane.
+``u_lane2`` (y 877.38 to 900.06), with the source pins south of them and
+the pose pins north. Each strip bus lies within the height of its own lane.
 
 3. Clocks and resets
 ====================
@@ -106,8 +112,8 @@ The block takes the clocks below.
    =====  =========  ======  =====================================================
    Clock  func       shift   Entry
    =====  =========  ======  =====================================================
-   clk    155 MHz    25 MHz  west edge at y 900.06 um, Metal5, core clock
-   pclk   50 MHz     25 MHz  south edge at x 54.24 um, Metal4, APB clock, used
+   clk    155 MHz    25 MHz  west edge at y 888.72 um, Metal5, core clock
+   pclk   50 MHz     25 MHz  south edge at x 30.72 um, Metal4, APB clock, used
                              only in the south-west corner
    =====  =========  ======  =====================================================
 
@@ -122,7 +128,7 @@ changes wait until it runs again.
 The block's port budgets count from the mean arrival of each clock at the
 block's registers (interface description, section 11), so the chip's timing
 should take that arrival as the block's clock latency. The clock report of
-the routed top in R28 (``build/top/reports/final_clock_arrivals.rpt``)
+the routed top in R32 (``build/top/reports/final_clock_arrivals.rpt``)
 gives the arrival at the registers on the block's port paths for each
 corner, as below.
 
@@ -131,25 +137,27 @@ corner, as below.
    =====  ======  =========  =====  =====  =====
    Clock  Corner  Registers  Mean   Min    Max
    =====  ======  =========  =====  =====  =====
-   clk    slow    714        2.391  2.318  2.536
-   clk    typ     714        1.501  1.458  1.570
-   clk    fast    714        0.993  0.966  1.028
-   pclk   slow    77         0.670  0.643  0.697
-   pclk   typ     77         0.423  0.402  0.447
-   pclk   fast    77         0.283  0.267  0.299
+   clk    slow    714        2.631  2.434  2.760
+   clk    typ     714        1.637  1.509  1.716
+   clk    fast    714        1.065  0.985  1.110
+   pclk   slow    77         0.659  0.639  0.684
+   pclk   typ     77         0.418  0.402  0.434
+   pclk   fast    77         0.280  0.269  0.292
    =====  ======  =========  =====  =====  =====
 
-The same report gives ``clk`` at the lanes' clock pins 0.732 to 0.774 ns
-after the port at the slow corner, 0.452 to 0.479 ns at the typical corner
-and 0.295 to 0.310 ns at the fast corner. The lane's own tree adds a mean of
-1.581, 1.013 and 0.679 ns (``build/lane/reports/final_clocks.rpt``), so the
-lanes' registers are clocked at most 0.08 ns before the top's mean. The
-top's Liberty views carry the insertion as the minimum and maximum clock
-tree path of ``clk`` and ``pclk``. Sign-off's timing, on its own
-parasitics, gives a mean arrival over all the top's registers of 2.242,
-1.404 and 0.942 ns for ``clk`` and 0.617, 0.389 and 0.261 ns for ``pclk`` at
-the slow, typical and fast corners (``build/signoff/pwu_top/report.json`` in
-R28).
+The same report gives ``clk`` at the lanes' clock pins 0.769 to 0.776 ns
+after the port at the slow corner, 0.481 to 0.485 ns at the typical corner
+and 0.315 to 0.320 ns at the fast corner. The lane's own tree adds a mean of
+1.571, 0.991 and 0.652 ns (``build/lane/reports/final_clocks.rpt``), so in
+R32 the lanes' registers are clocked 0.28 to 0.29 ns before the mean of the
+top's port registers at the slow corner, 0.16 to 0.17 ns at the typical
+corner and 0.09 to 0.10 ns at the fast corner. The top's Liberty views carry
+the insertion as the minimum and maximum clock tree path of ``clk`` and
+``pclk``. Sign-off's timing, on its own parasitics, gives a mean ``clk``
+arrival of 2.299, 1.440 and 0.962 ns at the slow, typical and fast corners,
+against which its clocks check measures the same 714 port registers, and
+0.606, 0.384 and 0.259 ns for ``pclk`` (``build/signoff/pwu_top/report.json``
+in R32). Its ``clk`` figures lie 0.33, 0.20 and 0.10 ns below the layout's.
 
 3.3 Synchronizers
 -----------------
@@ -162,10 +170,12 @@ stages are left out of the scan chains.
    ========================================  =====  ========================================================
    Instance                                  Clock  Synchronizes
    ========================================  =====  ========================================================
-   ``u_core_reset_sync``                     clk    release of ``rst_n``, placed in the west region at
-                                                    (51.84, 294.84) um
-   ``u_apb_reset_sync``                      pclk   release of ``presetn``, placed beside the ``pclk`` pin
-                                                    at (56.16, 22.68) um
+   ``u_core_reset_sync``                     clk    release of ``rst_n``, placed at the west region's
+                                                    east edge level with the ``clk`` pin, its stages
+                                                    at (106.56, 888.30) and (119.52, 888.30) um
+   ``u_apb_reset_sync``                      pclk   release of ``presetn``, placed beside the ``pclk``
+                                                    pin, its stages at (17.76, 18.90) and
+                                                    (30.72, 18.90) um
    ``u_apb_regs.u_core_out_of_reset_sync``   pclk   the core-in-reset flag, cleared at once by the core
                                                     reset and set two ``pclk`` edges after its release
    ``u_apb_regs.u_cfg_request_sync``         clk    request of the configuration handshake
@@ -178,8 +188,11 @@ The configuration word, the read select and the read value cross as data
 that is held for the whole handshake. The constraints bound every path
 between ``clk`` and ``pclk``, and the wire from each reset pin to its
 synchronizer, to 6.45 ns with no hold relation. The five synchronizers of
-the register file lie in the south-west corner, between x 144 and 184 um and
-y 75 and 178 um.
+the register file lie in the south-west corner, with their cells placed
+between x 36 and 99 um and y 75 and 110 um. The release of the core reset
+leaves its synchronizer through the OR gate with ``scan_mode``, which is
+placed at (139.20, 884.52) um in the channel between ``u_lane1`` and
+``u_lane2``. The places are those of R32.
 
 3.4 Resets
 ----------
@@ -260,9 +273,10 @@ An update that completes after the boundary has been reached starts the
 plane itself and then sets the block's share of the motion-to-photon delay.
 From its last word to the first strip SRAM write of the plane the latency is
 at most 32 cycles by the specification, and 31 cycles at W = 8, as the
-testbench's latency run measured (R03, and again in R28). ``LATENCY`` holds the figure of the
-last such plane. The first word of the plane leaves on a strip bus once the
-first strip is complete, 25 x 320 / W cycles later (1,000 cycles at W = 8).
+testbench's latency run measured (R03, and again in R32). ``LATENCY`` holds
+the figure of the last such plane. The first word of the plane leaves on a
+strip bus once the first strip is complete, 25 x 320 / W cycles later (1,000
+cycles at W = 8).
 
 An update occupies the port for at least nine cycles, eight words and the
 commit cycle in which ``pose_ready`` is low. The words need not be
@@ -281,13 +295,13 @@ strip in 25 x 320 / W cycles (1,000 at W = 8).
 
 The serializer drain record ("Plane period against serializer duty")
 measured the plane time against the serializers' duty at W = 8, and the
-drain check of R28 (``build/signoff/serializer-drain.log``) measured it
+drain check of R32 (``build/signoff/serializer-drain.log``) measured it
 again. Each point is the testbench's workload run of ten planes on the RTL,
 with every ``stripN_tready`` forced high in an even pattern, and the plane
 time is the longest interval between the first words of consecutive planes.
-The main points of R28 are below.
+The main points of R32 are below.
 
-.. table:: Plane time against serializer duty, W = 8, R28
+.. table:: Plane time against serializer duty, W = 8, R32
 
    ==========  ======  ====================  ============
    Pace        Duty    Drain of a strip      Plane cycles
@@ -330,9 +344,9 @@ polls ``STATUS`` and the counters.
 8. Scan
 =======
 
-The block has 23 scan chains and 12,400 scan flops. Each lane holds 2,469 of
-them and the top 2,524 of its own. The chains are assigned as below, with
-the lengths of the stitch reports of R28 (``build/lane/scan_chains.rpt``
+The block has 23 scan chains and 12,398 scan flops. Each lane holds 2,468 of
+them and the top 2,526 of its own. The chains are assigned as below, with
+the lengths of the stitch reports of R32 (``build/lane/scan_chains.rpt``
 and ``build/top/scan_chains.rpt``).
 
 .. table:: Scan chains
@@ -340,9 +354,10 @@ and ``build/top/scan_chains.rpt``).
    =========================  ======  ==============================  ==========================
    ``scan_in``, ``scan_out``  Clock   Flops                           Length
    =========================  ======  ==============================  ==========================
-   5 q to 5 q + 4             clk     lane q (``u_laneq``), q = 0     493 (bit 5 q), then 494
-                                      to 3                            for each of the other four
-   20, 21                     clk     top, core domain                1,218 each
+   5 q to 5 q + 4             clk     lane q (``u_laneq``), q = 0     493 (bits 5 q and 5 q + 2),
+                                      to 3                            494 for each of the other
+                                                                      three
+   20, 21                     clk     top, core domain                1,219 each
    22                         pclk    top, APB domain                 88
    =========================  ======  ==============================  ==========================
 
@@ -361,7 +376,7 @@ not a timed mode of its own. In mode ``func`` both ``scan_en`` and
 
 The scan flush (``make scan-flush``, record "Scan flush of the placed and
 routed chains") shifted a stream through every chain of the routed netlists
-of R28 and measured each chain at its stitched length, 1,474 shift cycles
+of R32 and measured each chain at its stitched length, 1,475 shift cycles
 for the longest. All 23 chains passed (``build/signoff/scan-flush.log``).
 
 9. Power grid and IR drop
@@ -378,35 +393,37 @@ SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` and their
 ----------------------------
 
 The top's supply pins are its TopMetal2 straps, which run east to west
-across the die. Their shapes in ``build/top/final.def`` are listed below.
+across the die. Their shapes in ``build/top/final.def`` of R32 are listed
+below.
 
 .. table:: TopMetal2 straps of the top
 
    ===  ======  ============================================  ===================
    Net  Straps  Centers (y, um)                               Extent (x, um)
    ===  ======  ============================================  ===================
-   VDD  30      53.78 to 1,793.78, every 60                   0 to 3,445.44
-   VSS  30      23.78 to 1,763.78, every 60                   0 to 3,445.44
-   VDD  2       458.00 and 1,358.00, over the lane channels   202.46 to 3,444.48
-   VSS  1       906.00, over the lane channel                 164.66 to 3,444.48
+   VDD  29      53.78 to 1,733.78, every 60                   0 to 3,296.16
+   VSS  30      23.78 to 1,763.78, every 60                   0 to 3,296.16
+   VDD  2       454.00 and 1,326.00, over the lane channels   51.26 to 3,295.20
+   VSS  1       882.00, over the lane channel                 89.06 to 3,295.20
+   VSS  1       1,334.00, over the lane channel               51.26 to 3,295.20
    ===  ======  ============================================  ===================
 
 Every strap is 4.00 um wide, and the two nets alternate 30 um apart. The
-abstract's ``VDD`` pin holds 92 shapes and its ``VSS`` pin 91, the straps
+abstract's ``VDD`` pin holds 89 shapes and its ``VSS`` pin 92, the straps
 and a 2 x 4 um piece at each end of every full strap. TopMetal2 is the
 kit's top metal and the abstract closes it over the whole outline, so the
 chip joins the straps at the west and east edges of the die. It should join
-both ends of every strap, because a full strap is 861 squares long, about
-12.5 ohm end to end at the 0.0145 ohm per square that sign-off takes for
+both ends of every strap, because a full strap is 824 squares long, about
+11.9 ohm end to end at the 0.0145 ohm per square that sign-off takes for
 TopMetal2.
 
 Below the straps the top has Metal1 rails of 0.44 um and TopMetal1 straps of
 2.20 um, upright at the lanes' pitch of 75.60 um over the channels and the
-east region. The west region's rails are fed from two TopMetal1 strap pairs
-near its west edge and at 180 um from it (x 2.26 and 6.10 um, 182.26 and
-186.10 um). The strip SRAMs have TopMetal1 straps of their own every 20 um
-across their Metal4 supply pins. The top drops vias from its TopMetal2
-straps onto the lanes' TopMetal1 supply pins (section 11.1).
+east region. The west region's rails are fed from one TopMetal1 strap pair
+at its west edge (x 2.26 and 6.10 um), so that no strap stands in the
+broadcast's path. The strip SRAMs have TopMetal1 straps of their own every
+20 um across their Metal4 supply pins. The top drops vias from its
+TopMetal2 straps onto the lanes' TopMetal1 supply pins (section 11.1).
 
 Inside a lane the grid has Metal1 rails of 0.44 um, TopMetal1 straps of
 2.20 um every 75.60 um, and Metal5 straps of 2.00 um every 16 um across the
@@ -419,28 +436,29 @@ The static IR drop limit of 3% per rail is shared between the levels, 2.0%
 inside a lane and 1.0% at the top, because the drops add. Sign-off measures
 each level's drop at the typical corner (1.20 V), at the power of the
 workload of section 10, with ideal supplies on every pin shape of the
-level's top supply layer. The top's run draws each lane's 51.08 mW at that
-lane. The figures below come from the sign-off runs of R28
+level's top supply layer. The top's run draws each lane's 51.11 mW at that
+lane. The figures below come from the sign-off runs of R32
 (``build/signoff/pwu_lane/report.json`` and
 ``build/signoff/pwu_top/report.json``) on the lane's ``final.def``
-6dfecd54406e and the top's 069993982958.
+39857cc92a3d and the top's acc30a5bcc49.
 
-.. table:: Static IR drop, R28
+.. table:: Static IR drop, R32
 
    =====  ===  ================  =====  ============================
    Level  Net  Drop              Limit  Fed over
    =====  ===  ================  =====  ============================
-   lane   VDD  0.137% (1.65 mV)  2.0%   116 pin shapes on TopMetal1
-   lane   VSS  0.126% (1.51 mV)  2.0%   116 pin shapes on TopMetal1
-   top    VDD  0.237% (2.84 mV)  1.0%   92 pin shapes on TopMetal2
-   top    VSS  0.199% (2.38 mV)  1.0%   91 pin shapes on TopMetal2
+   lane   VDD  0.164% (1.97 mV)  2.0%   113 pin shapes on TopMetal1
+   lane   VSS  0.099% (1.18 mV)  2.0%   114 pin shapes on TopMetal1
+   top    VDD  0.311% (3.73 mV)  1.0%   89 pin shapes on TopMetal2
+   top    VSS  0.250% (3.00 mV)  1.0%   92 pin shapes on TopMetal2
    =====  ===  ================  =====  ============================
 
-The worst drops of the two levels add to 0.374% of the 3% limit
-(``build/signoff/signoff-ir-split.log``). Because
-sign-off feeds every pin shape along its length, the figures leave out the
-drop along the straps from their ends, the chip's own grid, the package and
-the pads.
+The worst drops of the two levels add to 0.475% of the 3% limit
+(``build/signoff/signoff-ir-split.log`` of R32). The top's worst ``VDD``
+drop lies in the west region at (95.41, 552.21) um and its worst ``VSS``
+drop at (103.26, 585.60) um. Because sign-off feeds every pin shape along
+its length, the figures leave out the drop along the straps from their
+ends, the chip's own grid, the package and the pads.
 
 10. Power
 =========
@@ -450,29 +468,29 @@ Sign-off computes power at the typical corner (typ_1p20V_25C) in mode
 testbench's workload run on the routed netlist. That run clocks ``clk`` at
 6.45 ns and ``pclk`` at 20 ns for 321,789 ``clk`` cycles. Its activity comes
 from a run without cell delays, so glitch power is left out. Inside the top
-each ``pwu_lane`` counts with the 51.08 mW of the lane's own run, so the
+each ``pwu_lane`` counts with the 51.11 mW of the lane's own run, so the
 top's total rests on the lane's figure and is an estimate. The top's
 internal, switching, leakage, clock, sequential and combinational figures
 cover the top's own cells only. Its macro figure holds the four lanes at
-51.08 mW each (204.31 mW) and the eight strip SRAMs (1.32 mW, from
+51.11 mW each (204.43 mW) and the eight strip SRAMs (1.32 mW, from
 ``build/signoff/pwu_top/power/instances.tsv``). The figures of each level
-are below, from the same runs as section 9.3.
+are below, from the same runs of R32 as section 9.3.
 
-.. table:: Power on the workload, R28
+.. table:: Power on the workload, R32
 
    ===========================  ===============  ===============
    Figure                       pwu_lane         pwu_top
    ===========================  ===============  ===============
-   total                        51.08 mW         229.64 mW
-   internal                     39.47 mW         19.55 mW
-   switching                    11.60 mW         5.77 mW
-   leakage                      0.007 mW         0.005 mW
-   clock                        6.90 mW          6.91 mW
-   sequential                   17.88 mW         14.78 mW
-   combinational                10.22 mW         2.32 mW
-   macro                        16.08 mW         205.62 mW
+   total                        51.11 mW         229.57 mW
+   internal                     39.43 mW         19.72 mW
+   switching                    11.67 mW         5.41 mW
+   leakage                      0.007 mW         0.004 mW
+   clock                        7.11 mW          6.61 mW
+   sequential                   18.03 mW         15.08 mW
+   combinational                9.89 mW          2.13 mW
+   macro                        16.08 mW         205.75 mW
    workload time                2,075,542 ns     2,075,542 ns
-   workload energy              106,012 nJ       476,624 nJ
+   workload energy              106,075 nJ       476,479 nJ
    ===========================  ===============  ===============
 
 11. Lane partition
@@ -481,73 +499,77 @@ are below, from the same runs as section 9.3.
 11.1 Abstract
 -------------
 
-The lane's abstract (``build/lane/pwu_lane.lef``) is a block of
-2,888.16 x 419.58 um. It closes Metal1 to TopMetal1 over its whole outline
-and leaves TopMetal2 to the top. Its supply pins are on TopMetal1, 116
-shapes for each net: 38 straps of each net across the full height, 2.20 um
-wide and 75.60 um apart (the first ``VSS`` strap centered at x 14.56 um and
-the first ``VDD`` strap at x 52.36 um), two shorter straps of each net at
-the east edge and the straps' end pieces. It has 406 signal pins, each
-0.20 um wide and 0.72 um deep.
+The lane's abstract (``build/lane/pwu_lane.lef`` of R32) is a block of
+2,833.92 x 419.58 um. It closes Metal1 to TopMetal1 over its whole outline
+and leaves TopMetal2 to the top. Its supply pins are on TopMetal1, 113
+shapes for ``VDD`` and 114 for ``VSS``. They are 38 ``VSS`` straps and 37
+``VDD`` straps across the full height, 2.20 um wide and 75.60 um apart (the
+first ``VSS`` strap centered at x 14.56 um and the first ``VDD`` strap at
+x 52.36 um), two shorter ``VDD`` straps at the east edge (x 2,819.54 um) and
+the straps' end pieces. It has 216 signal pins, 173 inputs and 43 outputs,
+each 0.20 um wide and 0.72 um deep.
 
 11.2 Pin assignment
 -------------------
 
 All four instances use one pin assignment. ``run_*`` pins are on the east
-edge and every other pin on the west edge, on Metal3 and Metal5, as below
-(y counted from the lane's own origin).
+edge and every other pin on the west edge, on Metal3 and Metal5, spread
+over the whole height of the edge. The table below gives them as placed in
+R32, with y counted from the lane's own origin.
 
 .. table:: Lane pins by edge and layer
 
    ====================  ===  ====  ====  =========================  ================
    Ports                 Dir  Pins  Edge  Layers                     y (um)
    ====================  ===  ====  ====  =========================  ================
-   ``scan_in``           in   5     west  Metal3 (3), Metal5 (2)     10.50 to 12.18
-   ``coef_data``         in   256   west  Metal3 (189), Metal5 (67)  15.54 to 402.78
-   ``scan_out``          out  5     west  Metal3 (2), Metal5 (3)     145.74 to 286.86
-   ``win_data``          in   64    west  Metal3 (40), Metal5 (24)   146.58 to 328.02
-   ``win_valid``         in   1     west  Metal3                     181.86
-   ``win_slot``          in   6     west  Metal3 (3), Metal5 (3)     182.70 to 271.74
-   ``win_beat``          in   5     west  Metal3 (3), Metal5 (2)     186.06 to 195.30
+   ``scan_in``           in   5     west  Metal3 (3), Metal5 (2)     10.50 to 406.98
+   ``row_wr_parity``     in   1     west  Metal3                     13.86
+   ``row_wr_count``      in   10    west  Metal3 (3), Metal5 (7)     17.22 to 47.46
+   ``win_data``          in   64    west  Metal3 (40), Metal5 (24)   27.30 to 346.50
+   ``coef_ready``        out  1     west  Metal5                     40.74
+   ``coef_data``         in   64    west  Metal3 (33), Metal5 (31)   57.54 to 329.70
+   ``scan_en``           in   1     west  Metal5                     67.62
+   ``row_ret_count``     out  10    west  Metal3 (3), Metal5 (7)     84.42 to 128.10
+   ``scan_out``          out  5     west  Metal3 (3), Metal5 (2)     138.18 to 279.30
+   ``row_ret_parity``    out  1     west  Metal5                     141.54
+   ``stat_clamp_count``  out  16    west  Metal3 (3), Metal5 (13)    148.26 to 353.22
+   ``cfg_fill``          in   1     west  Metal3                     151.62
+   ``coef_slot_base``    in   6     west  Metal3 (2), Metal5 (4)     154.98 to 185.22
+   ``coef_beat``         in   2     west  Metal3                     158.34 to 161.70
+   ``coef_parity``       in   1     west  Metal5                     165.06
+   ``win_beat``          in   5     west  Metal3 (2), Metal5 (3)     188.58 to 198.66
+   ``coef_valid``        in   1     west  Metal3                     195.30
+   ``win_slot``          in   6     west  Metal3 (4), Metal5 (2)     202.02 to 222.18
+   ``win_valid``         in   1     west  Metal5                     202.02
    ``clk``               in   1     west  Metal5                     210.00
    ``rst_n``             in   1     west  Metal3                     211.26
-   ``scan_en``           in   1     west  Metal3                     220.50
-   ``cfg_fill``          in   1     west  Metal5                     235.62
-   ``coef_slot_base``    in   6     west  Metal3 (4), Metal5 (2)     241.50 to 262.50
-   ``lane_index``        in   2     west  Metal3 (1), Metal5 (1)     246.54 to 254.94
-   ``stat_clamp_count``  out  16    west  Metal3 (11), Metal5 (5)    260.82 to 408.66
-   ``row_ret_count``     out  10    west  Metal3 (5), Metal5 (5)     291.90 to 328.02
-   ``row_ret_parity``    out  1     west  Metal3                     299.46
-   ``coef_parity``       in   1     west  Metal3                     301.14
-   ``row_wr_parity``     in   1     west  Metal3                     323.82
-   ``row_wr_count``      in   10    west  Metal3                     338.10 to 379.26
-   ``coef_valid``        in   1     west  Metal3                     340.62
-   ``coef_ready``        out  1     west  Metal5                     383.46
-   ``run_data``          out  8     east  Metal3 (4), Metal5 (4)     198.66 to 250.74
-   ``run_first``         out  1     east  Metal5                     239.82
-   ``run_valid``         out  1     east  Metal5                     256.62
-   ``run_credit``        in   1     east  Metal5                     322.14
+   ``lane_index``        in   2     west  Metal3 (1), Metal5 (1)     235.62
+   ``run_credit``        in   1     east  Metal5                     23.94
+   ``run_data``          out  8     east  Metal3 (4), Metal5 (4)     158.34 to 215.46
+   ``run_valid``         out  1     east  Metal5                     188.58
+   ``run_first``         out  1     east  Metal3                     208.74
    ====================  ===  ====  ====  =========================  ================
 
 11.3 Placement
 --------------
 
-The four lanes are stacked from the south at R0, 449.82 um apart, as placed
-in ``build/top/final.def`` below.
+The four lanes are stacked from the south at R0, 442.26 um apart, as placed
+in ``build/top/final.def`` of R32 below.
 
 .. table:: Lane instances
 
    ===========  =================  ===========  =================
    Instance     Origin (um)        Orientation  ``clk`` pin (um)
    ===========  =================  ===========  =================
-   ``u_lane0``  217.44, 15.54      R0           217.44, 225.54
-   ``u_lane1``  217.44, 465.36     R0           217.44, 675.36
-   ``u_lane2``  217.44, 915.18     R0           217.44, 1,125.18
-   ``u_lane3``  217.44, 1,365.00   R0           217.44, 1,575.00
+   ``u_lane0``  122.40, 15.54      R0           122.40, 225.54
+   ``u_lane1``  122.40, 457.80     R0           122.40, 667.80
+   ``u_lane2``  122.40, 900.06     R0           122.40, 1,110.06
+   ``u_lane3``  122.40, 1,342.32   R0           122.40, 1,552.32
    ===========  =================  ===========  =================
 
 Each quarter's two strip SRAMs stand upright in the east region beside their
-lane, one at R90 (x 3,115.68 um) and one at R270 (x 3,321.60 um).
+lane, one at R90 (x 2,966.40 um) and one at R270 (x 3,172.32 um), with
+their origins 1.26 um above their lane's.
 
 12. Lane budgets and flat timing
 ================================
@@ -593,192 +615,227 @@ the four lanes") links the top's routed netlist with its four lane
 instances and times the whole design with the top's constraints and 5%
 on-chip variation. It holds each instance to the budgets of section 12.1,
 counted from that instance's own mean clock arrival. Each mode and corner
-runs in a session of its own. R28 ran it twice on the same netlists, once
-on sign-off's parasitics of each corner
-(``build/checks/flat/signoff_report.txt``) and once on the flow's own
-extraction of each level, scaled for the corner (1.17 and 1.11 on wire
-resistance and capacitance at the slow corner, 0.83 and 0.89 at the fast
-corner, ``build/checks/flat/routed_report.txt``). Each lane's parasitics
-are read once for each instance. The reports name the files that they
-read, listed below.
+runs in a session of its own. R32 ran it twice on the same netlists, once
+on the flow's own extraction of each level, scaled for the corner (1.17 and
+1.11 on wire resistance and capacitance at the slow corner, 0.83 and 0.89
+at the fast corner, ``build/checks/flat/routed_report.txt``), and once on
+sign-off's parasitics of each corner
+(``build/checks/flat/signoff_report.txt``). Each lane's parasitics are read
+once for each instance. The reports name the files that they read, listed
+below.
 
-.. table:: Files of the flat runs, R28
+.. table:: Files of the flat runs, R32
 
    ============  ==========================================================  ========
    SHA-256       File                                                        Sessions
    ============  ==========================================================  ========
-   9d3a680569e6  ``build/lane/final.v``                                      12
-   a42e4321ace8  ``build/top/final.v``                                       12
-   042df7ca69ae  ``build/signoff/pwu_lane/parasitics/slow_1p08V_125C.spef``  2
-   cf5d08a73198  ``build/signoff/pwu_lane/parasitics/typ_1p20V_25C.spef``    2
-   bc28d41d5eaf  ``build/signoff/pwu_lane/parasitics/fast_1p32V_m40C.spef``  2
-   b37d9e456903  ``build/signoff/pwu_top/parasitics/slow_1p08V_125C.spef``   2
-   e899aa6970cf  ``build/signoff/pwu_top/parasitics/typ_1p20V_25C.spef``     2
-   805df48eb564  ``build/signoff/pwu_top/parasitics/fast_1p32V_m40C.spef``   2
-   a1158c004f67  ``build/lane/final_slow.spef``                              2
-   7e90ec85f0ca  ``build/lane/final_typ.spef``                               2
-   312edd88b0b4  ``build/lane/final_fast.spef``                              2
-   0569b6c26011  ``build/top/final_slow.spef``                               2
-   e881fa9b68e5  ``build/top/final_typ.spef``                                2
-   7fbbc6fbe958  ``build/top/final_fast.spef``                               2
+   c0f1bab0bffa  ``build/lane/final.v``                                      12
+   4c1d7966ae39  ``build/top/final.v``                                       12
+   c575b7e2bcfc  ``build/lane/final_slow.spef``                              2
+   7a36989e28f0  ``build/lane/final_typ.spef``                               2
+   69dde6917a81  ``build/lane/final_fast.spef``                              2
+   fd93a3e2f240  ``build/top/final_slow.spef``                               2
+   2607a782e853  ``build/top/final_typ.spef``                                2
+   d1b80ee59954  ``build/top/final_fast.spef``                               2
+   d4e5e48554d0  ``build/signoff/pwu_lane/parasitics/slow_1p08V_125C.spef``  2
+   1d4d9012788e  ``build/signoff/pwu_lane/parasitics/typ_1p20V_25C.spef``    2
+   f6093b9c37a1  ``build/signoff/pwu_lane/parasitics/fast_1p32V_m40C.spef``  2
+   5927b55985f5  ``build/signoff/pwu_top/parasitics/slow_1p08V_125C.spef``   2
+   7e4554ad6dda  ``build/signoff/pwu_top/parasitics/typ_1p20V_25C.spef``     2
+   5b7d783a8057  ``build/signoff/pwu_top/parasitics/fast_1p32V_m40C.spef``   2
    ============  ==========================================================  ========
 
-Every session of both runs met timing and every budget. Each report ends
-with "0 crossing, untimed or parasitics misses, 0 budget misses", and no
-session gave a reader warning. The 512 drivers without parasitics in each
-session are the window SRAMs' port A read outputs, 128 in each lane, which
-have no load. On sign-off's parasitics the sessions reached the figures
-below.
+Every session of both runs met timing, and every lane-crossing path has
+positive slack. No session gave a reader warning, and the 512 drivers
+without parasitics in each session are the window SRAMs' port A read
+outputs, 128 in each lane, which have no load. On the flow's parasitics the
+sessions reached the figures below.
 
-.. table:: Flat timing on sign-off's parasitics, R28
-
-   =====  ======  ==========  =========  ===================  ==================  =============
-   Mode   Corner  Setup (ns)  Hold (ns)  Crossing setup (ns)  Crossing hold (ns)  Budget misses
-   =====  ======  ==========  =========  ===================  ==================  =============
-   func   slow    +0.129      +0.174     +0.816               +0.355              0
-   func   typ     +1.227      +0.098     +2.654               +0.211              0
-   func   fast    +1.750      +0.052     +3.559               +0.117              0
-   shift  slow    +0.792      +0.174     +27.366              +0.355              0
-   shift  typ     +3.149      +0.098     +29.204              +0.211              0
-   shift  fast    +4.315      +0.052     +30.109              +0.117              0
-   =====  ======  ==========  =========  ===================  ==================  =============
-
-On the flow's parasitics the sessions reached the figures below.
-
-.. table:: Flat timing on the flow's parasitics, R28
+.. table:: Flat timing on the flow's parasitics, R32
 
    =====  ======  ==========  =========  ===================  ==================  =============
    Mode   Corner  Setup (ns)  Hold (ns)  Crossing setup (ns)  Crossing hold (ns)  Budget misses
    =====  ======  ==========  =========  ===================  ==================  =============
-   func   slow    +0.063      +0.175     +0.819               +0.340              0
-   func   typ     +1.221      +0.108     +2.660               +0.196              0
-   func   fast    +1.758      +0.055     +3.635               +0.105              0
-   shift  slow    +0.851      +0.175     +27.369              +0.340              0
-   shift  typ     +3.177      +0.108     +29.210              +0.196              0
-   shift  fast    +4.379      +0.055     +30.185              +0.105              0
+   func   slow    +0.023      +0.153     +0.978               +0.461              2
+   func   typ     +1.021      +0.120     +3.002               +0.279              1
+   func   fast    +1.608      +0.064     +3.888               +0.173              0
+   shift  slow    +0.691      +0.153     +27.731              +0.461              2
+   shift  typ     +3.092      +0.120     +29.552              +0.279              1
+   shift  fast    +4.402      +0.064     +30.438              +0.173              0
    =====  ======  ==========  =========  ===================  ==================  =============
 
-In both runs the worst crossing setup path ends at ``scan_out[4]`` of
-``u_lane2`` (slow) or ``u_lane3`` (typical and fast), and the worst crossing
-hold path at ``u_lane3/run_data[7]`` in every session.
+The top misses its budgets six times on the flow's parasitics, three misses
+repeated in both modes. The pending list names them under
+``flat_timing_lane_budgets``, which the run accepts. They are listed below.
+
+.. table:: Budget misses on the flow's parasitics, R32
+
+   ===========================  ======  ===========  ===========  ========
+   Pin                          Corner  Bound (ns)   Figure (ns)  Miss
+   ===========================  ======  ===========  ===========  ========
+   ``u_lane0/run_credit``       slow    at most 1.0  1.006        6 ps
+   ``u_lane1/run_credit``       slow    at most 1.0  1.015        15 ps
+   ``u_lane0/scan_out[1]``      typ     at least 0   -0.026       26 ps
+   ===========================  ======  ===========  ===========  ========
+
+The cause was measured on the same layout in R30. The run-credit registers
+in the east region are clocked 0.57 ns after the lanes' mean at the slow
+corner, where the layout's reserve on lane inputs allows 0.24 ns, and a
+trial that delayed the lanes' clock pins moved the misses to the run
+outputs. The paths themselves meet timing with room to spare, the worst
+crossing setup slack of the slow corner being 0.978 ns at
+``u_lane1/run_credit``.
+
+On sign-off's parasitics the same netlists keep every budget, and the
+sessions reached the figures below.
+
+.. table:: Flat timing on sign-off's parasitics, R32
+
+   =====  ======  ==========  =========  ===================  ==================  =============
+   Mode   Corner  Setup (ns)  Hold (ns)  Crossing setup (ns)  Crossing hold (ns)  Budget misses
+   =====  ======  ==========  =========  ===================  ==================  =============
+   func   slow    +0.071      +0.207     +1.088               +0.547              0
+   func   typ     +1.050      +0.120     +3.005               +0.327              0
+   func   fast    +1.619      +0.060     +3.798               +0.200              0
+   shift  slow    +0.576      +0.207     +27.740              +0.547              0
+   shift  typ     +3.039      +0.120     +29.555              +0.327              0
+   shift  fast    +4.373      +0.060     +30.348              +0.200              0
+   =====  ======  ==========  =========  ===================  ==================  =============
+
+This second run failed as a make step in R32. Its report ends with "0
+crossing, untimed or parasitics misses, 0 budget misses" and then "no budget
+miss, so the row flat_timing_lane_budgets must be removed", because the
+pending list holds that row for the run on the flow's parasitics. The two
+runs share the list, so one of them fails whether the row is kept or
+removed.
+
+In both runs the worst crossing setup path of mode ``func`` ends at
+``u_lane1/run_credit`` at the slow corner and at a scan pin of ``u_lane3``
+at the typical and fast corners. The worst crossing hold path ends at
+``u_lane1/run_data[3]`` in every session.
 
 12.3 Figures of each instance
 -----------------------------
 
 The tables below give the late and early figure that each instance reached
-on each port group in mode ``func`` on sign-off's parasitics in R28, as
+on each port group in mode ``func`` on sign-off's parasitics in R32, as
 late / early in ns. For an input it is the arrival at the lane pin, and for
 an output the share that the top takes. The least margin to a late bound is
-0.119 ns (``coef_data`` of ``u_lane2`` at the slow corner), and the least to
-an early bound 0.030 ns (``run_data`` of ``u_lane3`` at the fast corner). On
-the flow's parasitics the same two margins are 0.117 and 0.016 ns.
+0.079 ns (``run_credit`` of ``u_lane1`` at the slow corner), and the least to
+an early bound 0.024 ns (``scan_out`` of ``u_lane0`` at the typical corner).
+On the flow's parasitics the same two margins are -0.015 and -0.026 ns, the
+misses of section 12.2.
 
 .. table:: Lane port figures, mode func, slow corner (ns)
 
    ====================  ===  ===========  =============  =============  =============  =============
    Port group            Dir  Budget (ns)  u_lane0        u_lane1        u_lane2        u_lane3
    ====================  ===  ===========  =============  =============  =============  =============
-   ``rst_n``             in   0 to 2.4     2.219 / 1.629  1.753 / 1.227  1.969 / 1.462  2.046 / 1.497
-   ``coef_valid``        in   0 to 1.8     1.177 / 0.776  1.176 / 0.774  1.326 / 0.913  1.324 / 0.912
-   ``coef_parity``       in   0 to 1.8     1.257 / 0.814  1.255 / 0.813  1.284 / 0.882  1.282 / 0.881
-   ``coef_slot_base``    in   0 to 1.8     1.370 / 0.714  1.360 / 0.731  1.452 / 0.800  1.450 / 0.798
-   ``coef_data``         in   0 to 1.8     1.590 / 0.550  1.571 / 0.538  1.681 / 0.594  1.679 / 0.593
-   ``cfg_fill``          in   0 to 1.8     1.084 / 0.707  1.138 / 0.738  1.346 / 0.951  1.345 / 0.950
-   ``win_valid``         in   0 to 1.8     1.312 / 0.884  1.310 / 0.882  0.891 / 0.530  1.218 / 0.814
-   ``win_slot``          in   0 to 1.8     1.477 / 0.903  1.475 / 0.902  1.312 / 0.638  1.386 / 0.709
-   ``win_beat``          in   0 to 1.8     1.353 / 0.892  1.351 / 0.890  1.303 / 0.565  1.343 / 0.729
-   ``win_data``          in   0 to 1.8     1.552 / 0.778  1.550 / 0.776  1.391 / 0.559  1.546 / 0.641
-   ``row_wr_count``      in   0 to 1.8     1.502 / 0.803  1.500 / 0.801  1.350 / 0.603  1.358 / 0.718
-   ``row_wr_parity``     in   0 to 1.8     1.325 / 0.919  1.323 / 0.917  1.070 / 0.692  1.300 / 0.906
-   ``run_credit``        in   0 to 1       0.544 / 0.236  0.608 / 0.277  0.738 / 0.390  0.651 / 0.339
-   ``scan_in``           in   -0.2 to 3    1.680 / 0.188  1.532 / 0.174  1.691 / 0.266  1.874 / 0.415
-   ``coef_ready``        out  0 to 1.8     0.430 / 0.077  0.682 / 0.313  0.916 / 0.584  0.984 / 0.650
-   ``row_ret_count``     out  0 to 1.8     1.233 / 0.519  1.247 / 0.557  1.149 / 0.700  1.129 / 0.689
-   ``row_ret_parity``    out  0 to 1.8     1.201 / 0.748  1.149 / 0.679  1.051 / 0.714  1.083 / 0.718
-   ``stat_clamp_count``  out  0 to 1.8     1.191 / 0.598  1.328 / 0.557  1.121 / 0.672  1.214 / 0.636
-   ``run_valid``         out  0 to 1.3     0.468 / 0.159  0.465 / 0.155  0.384 / 0.070  0.371 / 0.056
-   ``run_first``         out  0 to 1.3     0.443 / 0.131  0.421 / 0.106  0.382 / 0.067  0.376 / 0.061
-   ``run_data``          out  0 to 1.3     0.424 / 0.103  0.449 / 0.100  0.387 / 0.053  0.381 / 0.054
-   ``scan_out``          out  0 to 3       1.215 / 0.308  2.024 / 0.480  2.634 / 1.155  2.575 / 1.202
+   ``rst_n``             in   0 to 2.4     1.430 / 1.026  1.494 / 1.054  1.185 / 0.760  1.898 / 1.412
+   ``coef_valid``        in   0 to 1.8     1.063 / 0.679  1.060 / 0.675  1.074 / 0.688  1.067 / 0.681
+   ``coef_parity``       in   0 to 1.8     1.297 / 0.870  1.293 / 0.867  1.197 / 0.782  1.190 / 0.775
+   ``coef_slot_base``    in   0 to 1.8     1.577 / 0.668  1.219 / 0.606  1.285 / 0.651  1.542 / 0.645
+   ``coef_data``         in   0 to 1.8     1.504 / 0.593  1.482 / 0.590  1.373 / 0.419  1.573 / 0.459
+   ``coef_beat``         in   0 to 1.8     1.368 / 0.684  1.094 / 0.681  1.109 / 0.641  1.404 / 0.634
+   ``cfg_fill``          in   0 to 1.8     1.173 / 0.767  1.020 / 0.649  1.220 / 0.820  1.213 / 0.813
+   ``win_valid``         in   0 to 1.8     1.270 / 0.846  0.987 / 0.614  1.025 / 0.658  1.325 / 0.886
+   ``win_slot``          in   0 to 1.8     1.344 / 0.668  1.341 / 0.665  1.261 / 0.673  1.254 / 0.666
+   ``win_beat``          in   0 to 1.8     1.341 / 0.669  1.182 / 0.666  1.344 / 0.722  1.447 / 0.715
+   ``win_data``          in   0 to 1.8     1.405 / 0.580  1.364 / 0.506  1.525 / 0.677  1.518 / 0.670
+   ``row_wr_count``      in   0 to 1.8     1.281 / 0.639  1.278 / 0.635  1.245 / 0.653  1.238 / 0.646
+   ``row_wr_parity``     in   0 to 1.8     1.218 / 0.801  1.215 / 0.798  1.230 / 0.814  1.224 / 0.807
+   ``run_credit``        in   0 to 1       0.906 / 0.561  0.921 / 0.574  0.755 / 0.425  0.750 / 0.419
+   ``scan_in``           in   -0.2 to 3    1.516 / 0.094  1.662 / 0.137  1.746 / 0.138  1.843 / 0.389
+   ``coef_ready``        out  0 to 1.8     1.060 / 0.656  1.065 / 0.724  1.101 / 0.761  1.084 / 0.740
+   ``row_ret_count``     out  0 to 1.8     1.231 / 0.662  1.128 / 0.686  1.175 / 0.685  1.126 / 0.702
+   ``row_ret_parity``    out  0 to 1.8     1.148 / 0.731  1.069 / 0.724  1.094 / 0.751  1.127 / 0.778
+   ``stat_clamp_count``  out  0 to 1.8     1.171 / 0.649  1.135 / 0.667  1.121 / 0.662  1.138 / 0.709
+   ``run_valid``         out  0 to 1.3     0.763 / 0.413  0.627 / 0.226  0.961 / 0.546  1.008 / 0.558
+   ``run_first``         out  0 to 1.3     0.828 / 0.437  0.680 / 0.271  0.728 / 0.333  0.784 / 0.390
+   ``run_data``          out  0 to 1.3     0.859 / 0.273  0.859 / 0.212  0.960 / 0.327  1.127 / 0.377
+   ``scan_out``          out  0 to 3       1.207 / 0.326  2.309 / 0.500  2.466 / 1.138  2.658 / 1.230
    ====================  ===  ===========  =============  =============  =============  =============
 
-At the typical corner the instances reached the figures below.
+At the typical corner the instances reached the figures below in R32.
 
 .. table:: Lane port figures, mode func, typical corner (ns)
 
    ====================  ===  ===========  =============  =============  =============  =============
    Port group            Dir  Budget (ns)  u_lane0        u_lane1        u_lane2        u_lane3
    ====================  ===  ===========  =============  =============  =============  =============
-   ``rst_n``             in   0 to 2.4     1.369 / 0.972  1.058 / 0.709  1.172 / 0.843  1.206 / 0.855
-   ``coef_valid``        in   0 to 1.8     0.674 / 0.421  0.671 / 0.418  0.747 / 0.491  0.746 / 0.489
-   ``coef_parity``       in   0 to 1.8     0.710 / 0.424  0.707 / 0.422  0.733 / 0.476  0.731 / 0.474
-   ``coef_slot_base``    in   0 to 1.8     0.784 / 0.377  0.769 / 0.383  0.816 / 0.420  0.815 / 0.418
-   ``coef_data``         in   0 to 1.8     0.953 / 0.278  0.883 / 0.268  0.952 / 0.307  0.966 / 0.306
-   ``cfg_fill``          in   0 to 1.8     0.610 / 0.375  0.643 / 0.382  0.754 / 0.498  0.753 / 0.497
-   ``win_valid``         in   0 to 1.8     0.782 / 0.505  0.779 / 0.502  0.497 / 0.269  0.700 / 0.442
-   ``win_slot``          in   0 to 1.8     0.840 / 0.504  0.838 / 0.502  0.748 / 0.336  0.793 / 0.373
-   ``win_beat``          in   0 to 1.8     0.788 / 0.489  0.785 / 0.487  0.747 / 0.294  0.772 / 0.390
-   ``win_data``          in   0 to 1.8     0.899 / 0.399  0.897 / 0.396  0.786 / 0.289  0.908 / 0.334
-   ``row_wr_count``      in   0 to 1.8     0.841 / 0.420  0.838 / 0.418  0.756 / 0.309  0.774 / 0.379
-   ``row_wr_parity``     in   0 to 1.8     0.755 / 0.490  0.753 / 0.487  0.611 / 0.365  0.738 / 0.486
-   ``run_credit``        in   0 to 1       0.334 / 0.127  0.365 / 0.149  0.450 / 0.219  0.393 / 0.184
-   ``scan_in``           in   -0.2 to 3    1.479 / 0.149  1.369 / 0.129  1.487 / 0.194  1.667 / 0.333
-   ``coef_ready``        out  0 to 1.8     0.310 / 0.093  0.450 / 0.222  0.703 / 0.497  0.680 / 0.473
-   ``row_ret_count``     out  0 to 1.8     0.794 / 0.384  0.818 / 0.386  0.767 / 0.476  0.745 / 0.473
-   ``row_ret_parity``    out  0 to 1.8     0.765 / 0.474  0.751 / 0.464  0.706 / 0.497  0.711 / 0.487
-   ``stat_clamp_count``  out  0 to 1.8     0.780 / 0.423  0.889 / 0.376  0.747 / 0.445  0.794 / 0.441
-   ``run_valid``         out  0 to 1.3     0.304 / 0.105  0.308 / 0.113  0.260 / 0.058  0.252 / 0.050
-   ``run_first``         out  0 to 1.3     0.288 / 0.088  0.281 / 0.083  0.259 / 0.057  0.254 / 0.053
-   ``run_data``          out  0 to 1.3     0.278 / 0.072  0.291 / 0.080  0.259 / 0.052  0.257 / 0.049
-   ``scan_out``          out  0 to 3       1.065 / 0.145  1.541 / 0.256  1.950 / 0.683  1.993 / 0.718
+   ``rst_n``             in   0 to 2.4     0.845 / 0.586  0.901 / 0.616  0.741 / 0.458  1.149 / 0.833
+   ``coef_valid``        in   0 to 1.8     0.614 / 0.367  0.617 / 0.371  0.626 / 0.380  0.621 / 0.375
+   ``coef_parity``       in   0 to 1.8     0.777 / 0.500  0.780 / 0.503  0.706 / 0.437  0.701 / 0.431
+   ``coef_slot_base``    in   0 to 1.8     0.920 / 0.371  0.722 / 0.338  0.751 / 0.353  0.906 / 0.347
+   ``coef_data``         in   0 to 1.8     0.890 / 0.315  0.891 / 0.318  0.812 / 0.225  0.927 / 0.247
+   ``coef_beat``         in   0 to 1.8     0.817 / 0.389  0.660 / 0.392  0.663 / 0.364  0.839 / 0.359
+   ``cfg_fill``          in   0 to 1.8     0.681 / 0.425  0.590 / 0.353  0.727 / 0.469  0.722 / 0.464
+   ``win_valid``         in   0 to 1.8     0.743 / 0.472  0.586 / 0.347  0.609 / 0.375  0.795 / 0.517
+   ``win_slot``          in   0 to 1.8     0.772 / 0.361  0.775 / 0.364  0.740 / 0.375  0.735 / 0.369
+   ``win_beat``          in   0 to 1.8     0.789 / 0.360  0.702 / 0.364  0.798 / 0.398  0.859 / 0.392
+   ``win_data``          in   0 to 1.8     0.814 / 0.319  0.824 / 0.280  0.921 / 0.376  0.915 / 0.370
+   ``row_wr_count``      in   0 to 1.8     0.754 / 0.337  0.757 / 0.341  0.723 / 0.351  0.718 / 0.345
+   ``row_wr_parity``     in   0 to 1.8     0.709 / 0.446  0.712 / 0.449  0.719 / 0.457  0.714 / 0.451
+   ``run_credit``        in   0 to 1       0.545 / 0.317  0.559 / 0.330  0.458 / 0.242  0.455 / 0.238
+   ``scan_in``           in   -0.2 to 3    1.502 / 0.229  1.596 / 0.235  1.662 / 0.236  1.791 / 0.417
+   ``coef_ready``        out  0 to 1.8     0.690 / 0.433  0.694 / 0.480  0.702 / 0.487  0.708 / 0.493
+   ``row_ret_count``     out  0 to 1.8     0.794 / 0.440  0.719 / 0.447  0.753 / 0.452  0.730 / 0.466
+   ``row_ret_parity``    out  0 to 1.8     0.745 / 0.481  0.688 / 0.470  0.706 / 0.491  0.728 / 0.509
+   ``stat_clamp_count``  out  0 to 1.8     0.765 / 0.434  0.734 / 0.434  0.727 / 0.439  0.735 / 0.465
+   ``run_valid``         out  0 to 1.3     0.501 / 0.276  0.418 / 0.159  0.607 / 0.341  0.644 / 0.348
+   ``run_first``         out  0 to 1.3     0.544 / 0.288  0.445 / 0.186  0.473 / 0.218  0.505 / 0.254
+   ``run_data``          out  0 to 1.3     0.561 / 0.197  0.560 / 0.152  0.615 / 0.219  0.714 / 0.246
+   ``scan_out``          out  0 to 3       0.918 / 0.024  1.556 / 0.119  1.655 / 0.494  1.788 / 0.578
    ====================  ===  ===========  =============  =============  =============  =============
 
-At the fast corner they reached the figures below.
+At the fast corner they reached the figures below in R32.
 
 .. table:: Lane port figures, mode func, fast corner (ns)
 
    ====================  ===  ===========  =============  =============  =============  =============
    Port group            Dir  Budget (ns)  u_lane0        u_lane1        u_lane2        u_lane3
    ====================  ===  ===========  =============  =============  =============  =============
-   ``rst_n``             in   0 to 2.4     0.896 / 0.628  0.677 / 0.442  0.743 / 0.518  0.758 / 0.519
-   ``coef_valid``        in   0 to 1.8     0.409 / 0.237  0.406 / 0.235  0.446 / 0.270  0.445 / 0.269
-   ``coef_parity``       in   0 to 1.8     0.417 / 0.234  0.414 / 0.232  0.443 / 0.274  0.442 / 0.273
-   ``coef_slot_base``    in   0 to 1.8     0.474 / 0.207  0.452 / 0.211  0.518 / 0.229  0.512 / 0.228
-   ``coef_data``         in   0 to 1.8     0.621 / 0.152  0.557 / 0.138  0.568 / 0.166  0.591 / 0.164
-   ``cfg_fill``          in   0 to 1.8     0.365 / 0.206  0.376 / 0.208  0.438 / 0.271  0.437 / 0.270
-   ``win_valid``         in   0 to 1.8     0.503 / 0.312  0.501 / 0.310  0.295 / 0.142  0.425 / 0.252
-   ``win_slot``          in   0 to 1.8     0.517 / 0.294  0.514 / 0.291  0.447 / 0.187  0.474 / 0.204
-   ``win_beat``          in   0 to 1.8     0.529 / 0.276  0.526 / 0.274  0.453 / 0.162  0.466 / 0.218
-   ``win_data``          in   0 to 1.8     0.575 / 0.208  0.573 / 0.206  0.476 / 0.158  0.569 / 0.182
-   ``row_wr_count``      in   0 to 1.8     0.497 / 0.229  0.495 / 0.226  0.447 / 0.168  0.454 / 0.208
-   ``row_wr_parity``     in   0 to 1.8     0.446 / 0.271  0.443 / 0.268  0.367 / 0.206  0.442 / 0.274
-   ``run_credit``        in   0 to 1       0.226 / 0.082  0.243 / 0.090  0.295 / 0.135  0.256 / 0.111
-   ``scan_in``           in   -0.2 to 3    1.328 / 0.097  1.238 / 0.077  1.334 / 0.124  1.505 / 0.249
-   ``coef_ready``        out  0 to 1.8     0.226 / 0.081  0.304 / 0.157  0.551 / 0.405  0.486 / 0.349
-   ``row_ret_count``     out  0 to 1.8     0.544 / 0.280  0.558 / 0.279  0.537 / 0.329  0.527 / 0.337
-   ``row_ret_parity``    out  0 to 1.8     0.491 / 0.315  0.519 / 0.322  0.497 / 0.355  0.485 / 0.339
-   ``stat_clamp_count``  out  0 to 1.8     0.535 / 0.310  0.622 / 0.263  0.523 / 0.303  0.553 / 0.310
-   ``run_valid``         out  0 to 1.3     0.193 / 0.057  0.203 / 0.069  0.175 / 0.037  0.168 / 0.031
-   ``run_first``         out  0 to 1.3     0.184 / 0.046  0.187 / 0.049  0.173 / 0.036  0.169 / 0.032
-   ``run_data``          out  0 to 1.3     0.177 / 0.036  0.185 / 0.044  0.174 / 0.032  0.171 / 0.030
-   ``scan_out``          out  0 to 3       1.020 / 0.086  1.306 / 0.162  1.601 / 0.457  1.701 / 0.474
+   ``rst_n``             in   0 to 2.4     0.535 / 0.352  0.585 / 0.383  0.497 / 0.300  0.728 / 0.524
+   ``coef_valid``        in   0 to 1.8     0.383 / 0.214  0.389 / 0.220  0.389 / 0.221  0.385 / 0.217
+   ``coef_parity``       in   0 to 1.8     0.497 / 0.311  0.504 / 0.317  0.439 / 0.259  0.435 / 0.254
+   ``coef_slot_base``    in   0 to 1.8     0.570 / 0.218  0.450 / 0.204  0.472 / 0.203  0.568 / 0.199
+   ``coef_data``         in   0 to 1.8     0.600 / 0.169  0.602 / 0.175  0.507 / 0.123  0.579 / 0.142
+   ``coef_beat``         in   0 to 1.8     0.523 / 0.235  0.432 / 0.242  0.429 / 0.223  0.535 / 0.218
+   ``cfg_fill``          in   0 to 1.8     0.418 / 0.245  0.363 / 0.202  0.461 / 0.283  0.456 / 0.278
+   ``win_valid``         in   0 to 1.8     0.459 / 0.279  0.373 / 0.211  0.390 / 0.228  0.511 / 0.322
+   ``win_slot``          in   0 to 1.8     0.466 / 0.197  0.472 / 0.204  0.475 / 0.217  0.470 / 0.213
+   ``win_beat``          in   0 to 1.8     0.492 / 0.205  0.445 / 0.211  0.507 / 0.232  0.545 / 0.228
+   ``win_data``          in   0 to 1.8     0.502 / 0.187  0.536 / 0.163  0.622 / 0.217  0.618 / 0.213
+   ``row_wr_count``      in   0 to 1.8     0.471 / 0.190  0.478 / 0.196  0.447 / 0.199  0.442 / 0.194
+   ``row_wr_parity``     in   0 to 1.8     0.436 / 0.258  0.443 / 0.265  0.447 / 0.269  0.442 / 0.265
+   ``run_credit``        in   0 to 1       0.338 / 0.183  0.351 / 0.195  0.293 / 0.145  0.292 / 0.142
+   ``scan_in``           in   -0.2 to 3    1.295 / 0.124  1.363 / 0.119  1.424 / 0.120  1.563 / 0.254
+   ``coef_ready``        out  0 to 1.8     0.467 / 0.302  0.471 / 0.341  0.463 / 0.326  0.481 / 0.350
+   ``row_ret_count``     out  0 to 1.8     0.533 / 0.310  0.482 / 0.309  0.504 / 0.317  0.496 / 0.328
+   ``row_ret_parity``    out  0 to 1.8     0.506 / 0.335  0.460 / 0.325  0.475 / 0.341  0.490 / 0.356
+   ``stat_clamp_count``  out  0 to 1.8     0.522 / 0.308  0.492 / 0.297  0.491 / 0.310  0.495 / 0.323
+   ``run_valid``         out  0 to 1.3     0.349 / 0.206  0.290 / 0.117  0.406 / 0.230  0.426 / 0.232
+   ``run_first``         out  0 to 1.3     0.374 / 0.212  0.305 / 0.132  0.316 / 0.147  0.335 / 0.166
+   ``run_data``          out  0 to 1.3     0.384 / 0.146  0.383 / 0.112  0.410 / 0.146  0.473 / 0.162
+   ``scan_out``          out  0 to 3       0.955 / 0.036  1.320 / 0.094  1.391 / 0.337  1.530 / 0.391
    ====================  ===  ===========  =============  =============  =============  =============
 
 In mode ``shift`` every port group but the scan pins reached the figures of
-mode ``func`` to within 1 ps, and ``rst_n`` is held and not timed. The scan
-pins, whose late figures carry the tester's 8 ns, reached the figures below.
+mode ``func`` to within 1 ps in R32, and ``rst_n`` is held and not timed. The
+scan pins, whose late figures carry the tester's 8 ns, reached the figures
+below.
 
 .. table:: Lane scan pin figures, mode shift (ns)
 
    ============  ======  ============  =============  =============  =============  =============
    Port group    Corner  Budget (ns)   u_lane0        u_lane1        u_lane2        u_lane3
    ============  ======  ============  =============  =============  =============  =============
-   ``scan_in``   slow    -0.2 to 10    8.680 / 0.188  8.531 / 0.174  8.691 / 0.266  8.874 / 0.415
-   ``scan_in``   typ     -0.2 to 10    8.479 / 0.149  8.368 / 0.129  8.487 / 0.194  8.667 / 0.333
-   ``scan_in``   fast    -0.2 to 10    8.328 / 0.097  8.238 / 0.077  8.334 / 0.124  8.505 / 0.249
-   ``scan_out``  slow    0 to 10       8.215 / 0.308  9.023 / 0.480  9.634 / 1.155  9.575 / 1.202
-   ``scan_out``  typ     0 to 10       8.065 / 0.145  8.541 / 0.256  8.950 / 0.683  8.993 / 0.718
-   ``scan_out``  fast    0 to 10       8.020 / 0.086  8.306 / 0.162  8.601 / 0.457  8.701 / 0.474
+   ``scan_in``   slow    -0.2 to 10    8.516 / 0.094  8.662 / 0.137  8.746 / 0.138  8.843 / 0.389
+   ``scan_in``   typ     -0.2 to 10    8.502 / 0.229  8.596 / 0.235  8.662 / 0.236  8.791 / 0.417
+   ``scan_in``   fast    -0.2 to 10    8.295 / 0.124  8.363 / 0.119  8.424 / 0.120  8.563 / 0.254
+   ``scan_out``  slow    0 to 10       8.207 / 0.326  9.309 / 0.500  9.466 / 1.138  9.658 / 1.230
+   ``scan_out``  typ     0 to 10       7.918 / 0.024  8.556 / 0.119  8.655 / 0.494  8.788 / 0.578
+   ``scan_out``  fast    0 to 10       7.955 / 0.036  8.320 / 0.094  8.391 / 0.337  8.530 / 0.391
    ============  ======  ============  =============  =============  =============  =============
 
 13. Hand-off views
@@ -817,8 +874,8 @@ the fast corner, where the kit has only the SRAMs' fast_1p32V_m55C model.
 The top's abstract closes Metal1 to TopMetal2 over the whole outline, so no
 track across the block is offered to the chip.
 
-In R28 both sets match the routed levels (``pwu_lane.v`` 9d3a680569e6 and
-``pwu_top.v`` a42e4321ace8), and the views' read-back
+In R32 both sets match the routed levels (``pwu_lane.v`` c0f1bab0bffa and
+``pwu_top.v`` 4c1d7966ae39), and the views' read-back
 (``build/signoff/views-check.log``) passed for the top's abstract and for
 both sets' timing views, constraints, parasitics and layouts.
 
