@@ -199,3 +199,43 @@ environment are not part of its key, so they must never be set for a make
 run. The router report of the stage (``reports/eco_drc.rpt``) is not read by
 the routed checks of continuous integration. The stage fails on its own
 violations instead.
+
+7. Release run R32
+==================
+
+In the release run R32 (commit cc600e2, the 64% layout) the stage ran once
+at each level as part of ``make signoff``. The lane had no violation, and
+its ``final.def`` equals ``9_detail_route.def`` byte for byte. At the top
+the setup repair ran, because the stage times the lane pins against the
+layout's bounds of the lane budgets, and it found no move. The figures
+below are from ``reports/eco.rpt`` of each level.
+
+.. table:: ECO stage of R32
+
+   ==========================  =============  =====================
+   Figure                      Lane           Top, before and after
+   ==========================  =============  =====================
+   slow setup WNS              +0.013 ns      -0.537 ns
+   slow setup TNS              0              -16.377, -16.371 ns
+   typical setup WNS           n/a            -0.065 ns
+   fast setup WNS              +2.277 ns      +0.207 ns
+   slow hold WNS               +0.290 ns      +0.227 ns
+   typical hold WNS            n/a            +0.102 ns
+   fast hold WNS               +0.078 ns      +0.027 ns
+   slew, capacitance, fanout   0, 0, 0        0, 0, 0
+   antenna violations          0              0
+   cells changed               none           none
+   nets rerouted               0              0
+   result                      no violation,  repaired, rerouted
+                               unchanged
+   run time of the stage       1.2 s          3.6 s
+   ==========================  =============  =====================
+
+The top's report reads "repaired, rerouted" after one round that inserted,
+resized, removed and moved no cell and rerouted no net. Its ``final.def``
+is not byte for byte equal to ``9_detail_route.def``, because the detailed
+route and the filler placement ran again on the unchanged netlist. The two
+files differ in 418 lines, all of them routes of the nets section. The
+top's final stage, which times without the layout's bounds, reads +0.097 ns
+of slow setup and +0.059 ns of fast hold, and the routed check of ``make
+signoff`` passed on those figures.

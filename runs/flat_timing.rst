@@ -422,3 +422,122 @@ now fail the annotation check. It was not run again.
   are keyed on those views, so taking the change up reruns the whole top.
 * Sign-off was not run again. It extracts on its own and does not read
   these files.
+
+9. Release run R32
+==================
+
+The release run R32 (commit cc600e2) ran both forms of the flat run on the
+routed netlists of the 64% layout, lane ``final.v`` c0f1bab0bffa and top
+``final.v`` 4c1d7966ae39. The lanes now carry ``coef_beat`` and a 64-bit
+``coef_data``, and the budgets apply to the beat index like the rest of the
+``coef_*`` group. On the flow's SPEF files (lane slow, typ and fast
+c575b7e2bcfc, 7a36989e28f0 and 69dde6917a81, top fd93a3e2f240, 2607a782e853
+and d1b80ee59954) the report gave the figures below.
+
+.. table:: Whole design and lane-crossing paths, the layout's extraction, R32
+
+   =====  ======  ==========  =========  ===================  ==================  =============  ============
+   Mode   Corner  Setup (ns)  Hold (ns)  Crossing setup (ns)  Crossing hold (ns)  Budget misses  Other misses
+   =====  ======  ==========  =========  ===================  ==================  =============  ============
+   func   slow    +0.023      +0.153     +0.978               +0.461              2              0
+   func   typ     +1.021      +0.120     +3.002               +0.279              1              0
+   func   fast    +1.608      +0.064     +3.888               +0.173              0              0
+   shift  slow    +0.691      +0.153     +27.731              +0.461              2              0
+   shift  typ     +3.092      +0.120     +29.552              +0.279              1              0
+   shift  fast    +4.402      +0.064     +30.438              +0.173              0              0
+   =====  ======  ==========  =========  ===================  ==================  =============  ============
+
+The six budget misses are those that R30 found on the same layout, and the
+pending list names them under ``flat_timing_lane_budgets``, so the step
+passed. The report lists them so::
+
+  func slow: u_lane0/run_credit takes 1.006 ns, budget 1.00 ns
+  func slow: u_lane1/run_credit takes 1.015 ns, budget 1.00 ns
+  func typ: u_lane0/scan_out[1] gives -0.026 ns, least 0.00 ns
+
+The same three come again in mode ``shift``. Every other group of every
+instance is inside its window, and the worst figure of each group at the
+slow corner is given below.
+
+.. table:: Lane budgets on the four instances, mode func, slow corner, layout's extraction, R32
+
+   ====================  ===  ===========  =========  ==========  =========
+   Port group            Dir  Budget (ns)  Late (ns)  Early (ns)  Missed on
+   ====================  ===  ===========  =========  ==========  =========
+   ``cfg_fill``          in   0.0 to 1.8   1.259      0.678       -
+   ``coef_beat``         in   0.0 to 1.8   1.442      0.688       -
+   ``coef_data``         in   0.0 to 1.8   1.608      0.448       -
+   ``coef_parity``       in   0.0 to 1.8   1.365      0.818       -
+   ``coef_slot_base``    in   0.0 to 1.8   1.629      0.639       -
+   ``coef_valid``        in   0.0 to 1.8   1.118      0.712       -
+   ``row_wr_count``      in   0.0 to 1.8   1.343      0.667       -
+   ``row_wr_parity``     in   0.0 to 1.8   1.273      0.831       -
+   ``rst_n``             in   0.0 to 2.4   1.944      0.809       -
+   ``run_credit``        in   0.0 to 1.0   1.015      0.488       0, 1
+   ``scan_in``           in   -0.2 to 3.0  1.864      0.086       -
+   ``win_beat``          in   0.0 to 1.8   1.493      0.699       -
+   ``win_data``          in   0.0 to 1.8   1.556      0.543       -
+   ``win_slot``          in   0.0 to 1.8   1.379      0.707       -
+   ``win_valid``         in   0.0 to 1.8   1.393      0.666       -
+   ``coef_ready``        out  0.0 to 1.8   1.056      0.611       -
+   ``row_ret_count``     out  0.0 to 1.8   1.193      0.612       -
+   ``row_ret_parity``    out  0.0 to 1.8   1.109      0.678       -
+   ``run_data``          out  0.0 to 1.3   1.070      0.118       -
+   ``run_first``         out  0.0 to 1.3   0.743      0.183       -
+   ``run_valid``         out  0.0 to 1.3   0.951      0.138       -
+   ``scan_out``          out  0.0 to 3.0   2.660      0.335       -
+   ``stat_clamp_count``  out  0.0 to 1.8   1.136      0.603       -
+   ====================  ===  ===========  =========  ==========  =========
+
+On sign-off's extraction of the same layouts (lane slow, typ and fast
+d4e5e48554d0, 1d4d9012788e and f6093b9c37a1, top 5927b55985f5, 7e4554ad6dda
+and 5b7d783a8057) no budget was missed and every other check passed.
+
+.. table:: Whole design and lane-crossing paths, sign-off's extraction, R32
+
+   =====  ======  ==========  =========  ===================  ==================  =============  ============
+   Mode   Corner  Setup (ns)  Hold (ns)  Crossing setup (ns)  Crossing hold (ns)  Budget misses  Other misses
+   =====  ======  ==========  =========  ===================  ==================  =============  ============
+   func   slow    +0.071      +0.207     +1.088               +0.547              0              0
+   func   typ     +1.050      +0.120     +3.005               +0.327              0              0
+   func   fast    +1.619      +0.060     +3.798               +0.200              0              0
+   shift  slow    +0.576      +0.207     +27.740              +0.547              0              0
+   shift  typ     +3.039      +0.120     +29.555              +0.327              0              0
+   shift  fast    +4.373      +0.060     +30.348              +0.200              0              0
+   =====  ======  ==========  =========  ===================  ==================  =============  ============
+
+That make step failed. The report ends::
+
+  0 crossing, untimed or parasitics misses, 0 budget misses
+  no budget miss, so the row flat_timing_lane_budgets must be removed
+
+The check that a listed miss still occurs is made on each run alone, while
+both runs read the one pending list. With the misses on the flow's
+parasitics and none on sign-off's, one of the two steps fails whether the
+row is kept or removed. The least margins on sign-off's extraction are
+0.079 ns to a late bound (``u_lane1/run_credit``, slow) and 0.024 ns to an
+early bound (``u_lane0/scan_out``, typical).
+
+Against the release run of the 42% layout (R28) the 64% layout gained
+crossing slack at every corner and lost 40 to 58 ps of whole-design setup
+slack at the slow corner. The table below compares the two in mode
+``func``.
+
+.. table:: Flat run in mode func, R28 (42%) against R32 (64%)
+
+   ======  ===========  =====  ==========  =========  ==============  =============  =============
+   Corner  Parasitics   Run    Setup (ns)  Hold (ns)  Crossing setup  Crossing hold  Budget misses
+   ======  ===========  =====  ==========  =========  ==============  =============  =============
+   slow    layout's     R28    +0.063      +0.175     +0.819          +0.340         0
+   slow    layout's     R32    +0.023      +0.153     +0.978          +0.461         2
+   slow    sign-off's   R28    +0.129      +0.174     +0.816          +0.355         0
+   slow    sign-off's   R32    +0.071      +0.207     +1.088          +0.547         0
+   fast    layout's     R28    +1.758      +0.055     +3.635          +0.105         0
+   fast    layout's     R32    +1.608      +0.064     +3.888          +0.173         0
+   fast    sign-off's   R28    +1.750      +0.052     +3.559          +0.117         0
+   fast    sign-off's   R32    +1.619      +0.060     +3.798          +0.200         0
+   ======  ===========  =====  ==========  =========  ==============  =============  =============
+
+The two steps took 507 s and 453 s. No reader warning was given, and the
+512 drivers without parasitics in each session are the window SRAMs'
+``A_DOUT`` pins.

@@ -251,3 +251,21 @@ update ready, a start with no update ready, which section 1 left free, no
 longer occurs in the proof. The proof begins from reset, so states left by
 scan shift are not covered, and the specification requires a core reset
 after shift in any case.
+
+6. Release run R32
+==================
+
+The release run R32 ran ``make formal`` at commit cc600e2, on the plane
+sequencer that shifts beats 1 to 3 out of its hold register (commit
+16ecced). The proof passed and all eight covers were reached, at the steps
+of section 4.2 (2, 11, 13, 19, 19, 20, 21 and 23).
+
+.. code-block:: text
+
+   engine_0: Property proved.  Time =   128.19 sec
+   summary: engine_0 (abc pdr) returned PASS
+   DONE (PASS, rc=0)
+
+The prove task took 129 s and the cover task 3 s, as at 77d40f9. The seeded
+faults (``make formal-broken``) are not part of ``make signoff`` and were
+not run in R32.

@@ -176,3 +176,56 @@ of its 17 items passed, the GDS of both levels as well.
    constraints      ``LEVEL.func.sdc``     196,180      164,710
    constraints      ``LEVEL.shift.sdc``    196,231      164,711
    ===============  =====================  ===========  ===========
+
+5. Views of R32
+===============
+
+The release run R32 wrote both sets again from the routed levels of commit
+cc600e2 (lane ``pwu_lane.v`` c0f1bab0bffa, top ``pwu_top.v``
+4c1d7966ae39), the 64% layout with the coefficient beats. ``make
+views-check`` read them back in fresh sessions, and each of its 17 items
+passed, the GDS of both levels as well. The sizes below are from the
+manifests.
+
+.. table:: View sets of R32 (bytes)
+
+   ===============  =====================  ===========  ===========
+   View             File                   Lane         Top
+   ===============  =====================  ===========  ===========
+   layout           ``LEVEL.gds``          41,417,414   60,956,262
+   abstract         ``LEVEL.lef``          94,731       172,684
+   timing, slow     ``LEVEL_slow.lib``     753,668      1,207,758
+   timing, typical  ``LEVEL_typ.lib``      753,400      1,238,521
+   timing, fast     ``LEVEL_fast.lib``     753,647      1,262,146
+   netlist          ``LEVEL.v``            4,300,469    1,958,894
+   parasitics       ``LEVEL_slow.spef``    55,390,281   28,186,219
+   constraints      ``LEVEL.func.sdc``     101,180      164,128
+   constraints      ``LEVEL.shift.sdc``    101,231      164,129
+   ===============  =====================  ===========  ===========
+
+The read-back gave the figures below where they differ from section 2.
+
+.. table:: Read-back of R32
+
+   =============  ==================================================================
+   View           Result
+   =============  ==================================================================
+   top LEF        3,296.16 x 1,777.44 um, 380 signal pins (181 in, 199 out) on
+                  Metal2 80, Metal3 92, Metal4 51 and Metal5 157, Metal1 to
+                  TopMetal2 closed
+   top Liberty    380 pins at every corner. ``clk``: 128 setup, 127 hold, 328
+                  clock-to-output arcs. ``pclk``: 49, 48 and 70
+   lane LEF and   16,079 instances of 54 masters all linked. 864 connected lane pin
+   Liberty        bits (216 a lane), Metal3 108 and Metal5 108, 2,833.92 x
+                  419.58 um, Metal1 to TopMetal1 closed. ``clk``: 171 setup, 171
+                  hold, 86 clock-to-output arcs
+   GDS            lane: 243 cells below the top. Top: 358 cells. Each with its
+                  known empty SRAM cells (4 and 8)
+   SDC, 4 files   read with no warning. The top's ``check_setup`` lists ``rst_n``
+                  and ``presetn`` without an input delay, as before
+   SPEF, 6 files  top: every driver annotated. Lane: 128 drivers without parasitics
+                  at each corner, all on nets with no load
+   =============  ==================================================================
+
+The broken copies of section 2 (``make views-check-broken``) are not part of
+``make signoff`` and were not run on these views.

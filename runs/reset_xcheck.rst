@@ -131,3 +131,29 @@ the one that rejected the synthesized netlists' faults above.
   covered.
 * The SRAM models start unknown, and no read is made, so their outputs
   reach no port here.
+
+5. Release run R32
+==================
+
+The release run R32 (commit cc600e2) ran ``make xcheck`` on the netlists of
+the 64% layout with the coefficient beats: synthesized lane b2c6081e66b2 and
+top 0e39efc5841b, routed lane c0f1bab0bffa and top 4c1d7966ae39, and the RTL
+of both levels. All six runs passed with the results of section 2.
+
+.. table:: Results of R32
+
+   =====  ==============================  =======  ============================================
+   Level  Design                          Outputs  Unknown where free
+   =====  ==============================  =======  ============================================
+   lane   synthesized netlist             8 pass   ``run_data`` in 399 of 416 samples
+   lane   RTL                             8 pass   ``run_data`` in 399 of 416 samples
+   top    synthesized netlist, lanes too  22 pass  none
+   top    RTL                             22 pass  none
+   lane   routed ``final.v``              8 pass   ``run_data`` in 399, ``scan_out`` in all 416
+   top    routed ``final.v``, lanes too   22 pass  ``scan_out`` in all 476 samples
+   =====  ==============================  =======  ============================================
+
+At the top both APB reads completed with ``apb_pslverr`` at 0, ``ID``
+reading ``50570108`` after 1 cycle and ``STATUS`` reading ``00000008``
+after 5. The seeded faults of section 3 (``make xcheck-broken``) are not
+part of ``make signoff`` and were not run on these netlists.

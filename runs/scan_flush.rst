@@ -89,3 +89,32 @@ would have passed it.
   lanes' chains with the top's are not simulated.
 * The routed netlists were written while the layout was still being
   iterated. A new layout needs the target run again.
+
+5. Release run R32
+==================
+
+The release run R32 (commit cc600e2) ran ``make scan-flush`` on the routed
+netlists of the 64% layout, lane ``final.v`` c0f1bab0bffa and top
+``final.v`` 4c1d7966ae39. Every chain passed at its stitched length. The
+lane lost one scan flop against the layouts above, and chains 20 and 21 of
+the top gained 21 each.
+
+.. table:: Chains and results of R32
+
+   =====  ======  ==========================  ==========  ============  ===========
+   Level  Chains  Lengths                     Scan flops  Shift cycles  Result
+   =====  ======  ==========================  ==========  ============  ===========
+   lane   5       493, 494, 493, 494, 494     2,468       750           5 of 5 pass
+   top    23      lanes as above, 1,219,      2,526 own,  1,475         23 of 23 pass
+                  1,219, 88                   12,398 all
+   =====  ======  ==========================  ==========  ============  ===========
+
+The routed top ended so::
+
+   CHAIN 20 length 1219 measured 1219 PASS
+   CHAIN 21 length 1219 measured 1219 PASS
+   CHAIN 22 length   88 measured   88 PASS
+   SCAN PASS 23 chains
+
+The seeded faults of section 3 (``make scan-flush-broken``) are not part of
+``make signoff`` and were not run on these netlists.

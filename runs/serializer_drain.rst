@@ -108,3 +108,34 @@ the figures are indicative only.
 * Only even pacing was run. A serializer that stalls in bursts with the same
   average drains a strip more slowly than its duty suggests.
 * RTL only. The plane period is set by the logic, not by the layout.
+
+6. Release run R32
+==================
+
+The release run R32 (commit cc600e2) ran ``make serializer-drain`` on the
+RTL with the coefficient beats. Every run ended with ``BENCH PASS``, and the
+plane period at 25/96 came within 3 cycles of full rate, inside the
+target's 8. The table below sets its figures beside those of section 2.
+
+.. table:: Plane cycles by pace, section 2 against R32
+
+   ==========  ======  ============  ============  ============
+   Pace        Duty    Section 2     R32           R32 cycles
+   ==========  ======  ============  ============  ============
+   1/1         1.000   32,002        32,003        321,789
+   1/2         0.500   32,002        32,004        322,037
+   1/3         0.333   32,004        32,004        322,288
+   25/96       0.260   32,003        32,006        322,499
+   127/500     0.254   32,004        32,004        322,530
+   253/1000    0.253   32,064        32,064        323,126
+   1/4         0.250   32,256        32,256        325,054
+   6/25        0.240   33,334        33,334        335,842
+   1/5         0.200   40,000        40,000        402,512
+   1/8         0.125   64,000        64,000        642,506
+   ==========  ======  ============  ============  ============
+
+The threshold is unchanged, between a drain of 984 and 988 cycles a strip.
+Near full rate the period is 0 to 3 cycles longer than before, which the
+phase of the pacing moves by a few cycles, and every point past the
+threshold is the same. The last column is the whole workload run in
+``clk`` cycles (``build/checks/drain/drain.txt``).
