@@ -14,8 +14,13 @@ corner for setup and the fast corner for hold, with 5% OCV and 0.2 ns setup
 uncertainty. Placement figures use ideal clocks and estimated wires, and
 routed figures use extracted parasitics. Area is the die (lane, top) or the
 standard cells (synthesis). A row for both levels gives the top's figures,
-and R28's are sign-off's. R24 is placed WNS on ideal clocks, R26 ran on the
-scripts of its own record applied to commit 1152006 and was not adopted.
+and those of R28, R31 and R32 are sign-off's. R24 is placed WNS on ideal
+clocks, R26 ran on the scripts of its own record applied to commit 1152006
+and was not adopted. R29's timing comes from a run of its global route
+stage with the stop on overflow turned into a message, and its overflow is
+the tracks over the reserve in the three final routes. R31 signed off the
+development build of commit e13fcda, with the lane judged on the identical
+lane GDS of commit c0c9979.
 
 .. table:: Runs
 
@@ -39,6 +44,10 @@ scripts of its own record applied to commit 1152006 and was not adopted.
    R26  top    detailed route, 64%   +0.189    0         +0.103  0            0    6.015 mm2           1152006
    R27  both   detailed route, 42%   +0.226    0         +0.055  0            0    6.202 mm2           fa26cd9
    R28  both   sign-off (whole)      +0.293    0         +0.062  0            0    6.202 mm2           0ca8417
+   R29  top    global route, 64%     -0.218    -1.239    +0.046  8, 8, 4      n/a  5.925 mm2           e33ff28
+   R30  both   detailed route, 64%   +0.097    0         +0.059  0            0    5.859 mm2           e13fcda
+   R31  both   sign-off (whole)      +0.191    0         +0.071  0            0    5.859 mm2           e13fcda
+   R32  both   sign-off (whole)      +0.191    0         +0.071  0            0    5.859 mm2           cc600e2
    ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
 
 2. Records of the project's own checks
@@ -51,11 +60,13 @@ top with the four lanes and the lane budgets), ``serializer_drain.rst``
 (plane time against serializer pace), ``eco_stage.rst`` (the post-route ECO
 stage), ``handoff_views.rst`` (the hand-off views and their read-back) and
 ``formal_pose_commit.rst`` (the proof of the pose commit at plane start and
-of the coefficient beats).
+of the coefficient beats). Each has a section on R32.
 ``signoff.csv`` holds the figures that sign-off recorded for each level in
-R28. ``pwu_lane_placed.png`` and ``pwu_top_placed.png`` are the placed
-layout pictures and ``pwu_top_routed.png`` the routed top, all of R28 (made
-by ``make layout`` and ``make runs/pwu_top_routed.png``).
+R31, which R32 matched at both levels. ``pwu_lane_placed.png`` and
+``pwu_top_placed.png`` are the placed layout pictures of R32 (made by
+``make layout``). ``pwu_top_routed.png`` is still the routed top of R28, the
+42% outline, because R32 did not draw it (``make
+runs/pwu_top_routed.png``).
 
 Each of the project's own checks was seen to fail once on a bad input: the
 floorplan check on a crowded floorplan and on a turned SRAM, the scan flush
