@@ -52,11 +52,11 @@ finding.
                     boundary. Rows 794 to 799 then stalled for
                     good, or row 0 read unwritten slots at
                     start-up.
-   DR-5   high      At 62% a 3,050 x 420 um lane leaves 20.6    Strip SRAMs upright at R90 and R270 and an  floorplan check, R21, R28
+   DR-5   high      At 62% a 3,050 x 420 um lane leaves 20.6    Strip SRAMs upright at R90 and R270 and an  floorplan check, R30, R32
                     um2 a cell for 27,000 cells, against about  east region of 340 um. The floorplan is
                     22.3 um2 for a lane with 20% scan flops,    re-derived from the trial synthesis with
                     while the east region was under 20% used.   scan (section 8). As built at W = 8 and
-                                                                42% (R27, R28) the die is 6.20 mm2.
+                                                                64% (R30, R32) the die is 5.86 mm2.
    DR-6   medium    With the pending and ready buffers used as  The newest complete update replaces an      ``pose_replace``
                     a queue, a tracker slightly faster than     unused ready one, counted in
                     the planes filled both, and every later     ``POSE_REPLACED`` (section 5.2).
@@ -91,7 +91,7 @@ finding.
                     would need a 7.9 mm2 die.
    DR-12  medium    The two-port SRAM's clock-to-output is      The read register sits at the DOUT pins     R11, R13 and the lane's
                     5.26 to 5.57 ns at the slow corner. With    and the SRAM clock pins are clocked early   sign-off timing
-                    5% OCV, setup and 0.2 ns uncertainty about  (about 0.5 ns in R28), with the read
+                    5% OCV, setup and 0.2 ns uncertainty about  (about 0.5 ns in R32), with the read
                     0.3 ns remains for the wire to the read     register one buffer late (section 8).
                     register.
    DR-13  low       The first strip word of a plane leaves      The end event is the last of the four       ``latency``
@@ -139,8 +139,8 @@ finding.
                     planes with no software write.              description, section 8).
    DR-22  medium    The reason for the change did not hold at   The change serves the 64% outline, and      placement and global
                     the built 42% top, which routed the 256     section 8 and the floorplan check are       route of the top at
-                    wires. The change paid off only at a        re-derived for it.                          64% (R29)
-                    narrower west region.
+                    wires. The change paid off only at a        re-derived for it.                          64% (R29), routed at
+                    narrower west region.                                                                   64% (R30)
    =====  ========  ==========================================  ==========================================  ==========================
 
 The floorplan check is ``scripts/check_floorplan.py``. Its results on the
@@ -152,30 +152,40 @@ testbench.
 ===========
 
 The runs named above are recorded in ``runs/`` (R03 for the testbench,
-R11 to R14 for the lane's layout, R21 to R27 for the top's, R28 for the
-release run of both, and the scan, reset, flat timing, serializer drain
+R11 to R14 for the lane's layout, R21 to R30 for the top's, R28 and R32 for
+the release runs of both, and the scan, reset, flat timing, serializer drain
 and proof records). These gaps are known:
 
-* DR-5 is met with a change: the top is built at 42% of its own rows
-  (R27) rather than 64%, because at 64% its west region overflowed global
-  routing and neither R21, R25 nor R26 routed it with timing met. The
-  floorplan check lists that miss, and sign-off leaves the die of R28
-  (6,202,205 um2) open against the goal of 6,075,000 um2.
+* DR-5 is now met at 64% of the top's own rows. With the coefficients in
+  four beats the top placed at 64% (R29) and routed with no overflow (R30),
+  and the release run R32 built it with a die of 5,858,727 um2 against the
+  goal of 6,075,000 um2. Release 1.0 had been built at 42% (R27, R28). The
+  floorplan check still lists one miss, the top's rows at 77.8% after the
+  placement repairs against its ceiling of 70% (R32).
 * DR-7 has no fix in the design. The serializer drain run shows full rate
   down to 984 cycles a strip at W = 8 (duty 0.254, 32,004 cycles a plane in
-  R28), and slower serializers stretch the planes.
-* DR-8: in R28 the flat timing runs find no lane-crossing path with
-  negative slack and no budget misses. On sign-off's parasitics the worst
-  crossing slack is +0.816 ns for setup and +0.117 ns for hold.
+  R32), and slower serializers stretch the planes.
+* DR-8: in R32 the flat timing runs find no lane-crossing path with negative
+  slack. On sign-off's parasitics the worst crossing slack is +1.088 ns for
+  setup and +0.200 ns for hold, and no budget is missed. On the flow's
+  parasitics six budget misses of 6 to 26 ps remain (``run_credit`` into
+  ``u_lane0`` and ``u_lane1`` at the slow corner, ``u_lane0/scan_out`` at
+  the typical corner, each in both modes), and the pending list names them.
 * DR-12: the SRAMs are clocked about 0.5 ns early rather than about 1 ns,
-  because the lane's tree is only 1.6 ns deep. In R28 their clock pins lead
-  the registers' mean by 0.48 to 0.50 ns at the slow corner
+  because the lane's tree is only 1.6 ns deep. In R32 their clock pins lead
+  the registers' mean by 0.49 to 0.50 ns at the slow corner
   (``build/lane/reports/final_clocks.rpt``). The read register is clocked
-  one buffer late instead, and the read path has +0.203 ns at sign-off,
-  the lane's worst setup path.
+  one buffer late instead, 0.15 ns after the mean, and the read path has
+  +0.329 ns at sign-off. The lane's worst setup path at sign-off is now
+  another one (+0.272 ns, ``lane_position[0]`` to
+  ``u_win_addr.address_fill[0]``).
+* DR-22 is covered by the placement of the top at 64% with the beats (R29),
+  where a cut across the west region carries 306 wires on average against
+  395 usable tracks, and by its routing at 64% (R30).
 * For DR-6, a plane start and a pose commit in the same cycle cannot be
   placed from the ports. The rule of section 5.2 is proved on the pose
-  intake unit alone instead (``runs/formal_pose_commit.rst``).
+  intake and the plane sequencer instead ("Proof of the pose commit, plane
+  start and coefficient beats"), and R32 proved it again.
 * For DR-15, no run holds the APB reset across a plane start or stops
   ``pclk``. The ``apb_reset`` run covers an APB reset within one plane.
 * The window wrapper's assertion for DR-3 and DR-14 is checked in simulation

@@ -640,8 +640,8 @@ first by the numerators at the end of the reciprocal wait, nine cycles after
 beat 3 has been written (section 4.3). The total therefore stays at 31
 cycles at W = 8, with one cycle of reserve against the limit of 32.
 
-The testbench's latency run measured 31 cycles at W = 8 in R28, one below
-the limit of 32.
+The testbench's latency run measured 31 cycles at W = 8 in R32, with the
+coefficient beats, one below the limit of 32.
 
 At W = 10 the first word also needs four runs, and the packer must place a
 run that straddles two words in the capture cycle, which gives 31. The lane
@@ -714,11 +714,13 @@ a central channel of about 140 um. The registered 128-bit read, the address
 logic and the W gathers sit in that channel, and the output register column
 on the lane's east edge. The SRAM's clock-to-output is 5.26 to 5.57 ns at the
 slow corner, so the read register sits at the DOUT pins and the SRAM clock
-pins are clocked early. As built, the window SRAMs' clock gates are fed from the
-lane's clock pin by a chain of their own, and in R28 the SRAM clock pins lead
-the registers' mean by 0.48 to 0.50 ns at the slow corner. The 128 read
-registers are clocked one buffer late, which leaves the read path +0.203 ns
-at sign-off in R28, the lane's worst setup path. In the east region each strip pair stands
+pins are clocked early. As built, the window SRAMs' clock gates are fed from
+the lane's clock pin by a chain of their own, and in R32 the SRAM clock pins
+lead the registers' mean of 1.571 ns by 0.49 to 0.50 ns at the slow corner.
+The 128 read registers are clocked one buffer late, at a mean of 1.718 ns,
+which leaves the read path +0.329 ns at sign-off in R32. The lane's worst
+setup path is then another one, +0.272 ns from ``lane_position[0]`` to
+``u_win_addr.address_fill[0]``. In the east region each strip pair stands
 upright beside its lane, one SRAM at R90 and one at R270, with their pins
 facing a shared logic channel.
 
@@ -726,8 +728,8 @@ Lane signals use Metal1 to Metal5. The lane grid has Metal1 rails, Metal5
 straps across the SRAMs' Metal4 supply pins, and TopMetal1 straps, which are
 the lane's supply pins. Top signals use up to TopMetal1, and TopMetal2 carries
 the top's power, joined to the lanes' TopMetal1 pins. The 3% static IR drop
-is shared as 2.0% inside a lane and 1.0% at the top. R28 measured 0.137% on
-the lane's ``VDD`` and 0.237% on the top's, 0.374% together.
+is shared as 2.0% inside a lane and 1.0% at the top. R32 measured 0.164% on
+the lane's ``VDD`` and 0.311% on the top's, 0.475% together.
 
 9. Clock tree and clock gating
 ==============================
@@ -750,5 +752,17 @@ The estimates are about 27,000 cells per lane and 20,000 at the top, about
 128,000 in all, with 24 SRAMs. Cells are counted at the first synthesis, and
 W is then set to the legal value whose total comes nearest 128,000.
 
-As built at W = 8, synthesis gives 35,909 cells per lane and 9,802
-at the top, 153,438 in all with the four lanes, and the 24 SRAMs (R28).
+As built at W = 8 in R32, the levels hold the cells below, with the 24
+SRAMs besides. The routed counts are the standard cells of the final layout,
+fillers aside, and include the clock trees and the cells that the layout's
+repairs added.
+
+.. table:: Cells as built, R32
+
+   =========================  =========  =======
+   Level                      Synthesis  Routed
+   =========================  =========  =======
+   ``pwu_lane``, each         35,243     39,693
+   ``pwu_top``, own cells     9,953      16,067
+   whole, four lanes and top  150,925    174,839
+   =========================  =========  =======
