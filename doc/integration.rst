@@ -666,7 +666,7 @@ sessions reached the figures below.
 
 The top misses its budgets six times on the flow's parasitics, three misses
 repeated in both modes. The pending list names them under
-``flat_timing_lane_budgets``, which the run accepts. They are listed below.
+``flat_timing_routed_lane_budgets``, which the run accepts. They are listed below.
 
 .. table:: Budget misses on the flow's parasitics, R32
 
@@ -702,12 +702,10 @@ sessions reached the figures below.
    shift  fast    +4.373      +0.060     +30.348              +0.200              0
    =====  ======  ==========  =========  ===================  ==================  =============
 
-This second run failed as a make step in R32. Its report ends with "0
-crossing, untimed or parasitics misses, 0 budget misses" and then "no budget
-miss, so the row flat_timing_lane_budgets must be removed", because the
-pending list holds that row for the run on the flow's parasitics. The two
-runs share the list, so one of them fails whether the row is kept or
-removed.
+This second run failed as a make step in R32, on the pending row that the
+run on the flow's parasitics needed. Since commit 07f0a89 each run has its
+own key, and in the repeated release run R33 both steps passed with the
+figures above.
 
 In both runs the worst crossing setup path of mode ``func`` ends at
 ``u_lane1/run_credit`` at the slow corner and at a scan pin of ``u_lane3``

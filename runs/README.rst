@@ -14,7 +14,7 @@ corner for setup and the fast corner for hold, with 5% OCV and 0.2 ns setup
 uncertainty. Placement figures use ideal clocks and estimated wires, and
 routed figures use extracted parasitics. Area is the die (lane, top) or the
 standard cells (synthesis). A row for both levels gives the top's figures,
-and those of R28, R31 and R32 are sign-off's. R24 is placed WNS on ideal
+and those of R28, R31, R32 and R33 are sign-off's. R24 is placed WNS on ideal
 clocks, R26 ran on the scripts of its own record applied to commit 1152006
 and was not adopted. R29's timing comes from a run of its global route
 stage with the stop on overflow turned into a message, and its overflow is
@@ -48,6 +48,7 @@ lane GDS of commit c0c9979.
    R30  both   detailed route, 64%   +0.097    0         +0.059  0            0    5.859 mm2           e13fcda
    R31  both   sign-off (whole)      +0.191    0         +0.071  0            0    5.859 mm2           e13fcda
    R32  both   sign-off (whole)      +0.191    0         +0.071  0            0    5.859 mm2           cc600e2
+   R33  both   sign-off (whole)      +0.191    0         +0.071  0            0    5.859 mm2           c99aaaf
    ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
 
 2. Records of the project's own checks
@@ -62,11 +63,10 @@ stage), ``handoff_views.rst`` (the hand-off views and their read-back) and
 ``formal_pose_commit.rst`` (the proof of the pose commit at plane start and
 of the coefficient beats). Each has a section on R32.
 ``signoff.csv`` holds the figures that sign-off recorded for each level in
-R31, which R32 matched at both levels. ``pwu_lane_placed.png`` and
-``pwu_top_placed.png`` are the placed layout pictures of R32 (made by
-``make layout``). ``pwu_top_routed.png`` is still the routed top of R28, the
-42% outline, because R32 did not draw it (``make
-runs/pwu_top_routed.png``).
+R31, which R32 and R33 matched at both levels. ``pwu_lane_placed.png`` and
+``pwu_top_placed.png`` are the placed layout pictures of R32 and R33 (made by
+``make layout``, the same in both), and ``pwu_top_routed.png`` is the routed
+top of R33 (``make runs/pwu_top_routed.png``).
 
 Each of the project's own checks was seen to fail once on a bad input: the
 floorplan check on a crowded floorplan and on a turned SRAM, the scan flush

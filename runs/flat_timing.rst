@@ -48,7 +48,8 @@ The run fails on any of the findings in the table below.
    ===============  ==========================================  ============================================
    Crossing slack   negative setup or hold slack at a lane pin  never
    Budgets          a figure outside its window                 while the pending list names
-                                                                ``flat_timing_lane_budgets``
+                                                                ``flat_timing_RUN_lane_budgets``
+                                                                (RUN is routed, signoff or placed)
    SPEF reading     any warning of the reader                   never
    Annotation       a driver without parasitics                 the window SRAMs' ``A_DOUT`` pins, which
                                                                 have no load (128 in each lane)
@@ -448,8 +449,8 @@ and d1b80ee59954) the report gave the figures below.
    =====  ======  ==========  =========  ===================  ==================  =============  ============
 
 The six budget misses are those that R30 found on the same layout, and the
-pending list names them under ``flat_timing_lane_budgets``, so the step
-passed. The report lists them so::
+pending list named them under ``flat_timing_lane_budgets`` (since commit
+07f0a89 ``flat_timing_routed_lane_budgets``), so the step passed. The report lists them so::
 
   func slow: u_lane0/run_credit takes 1.006 ns, budget 1.00 ns
   func slow: u_lane1/run_credit takes 1.015 ns, budget 1.00 ns
@@ -512,9 +513,10 @@ That make step failed. The report ends::
   no budget miss, so the row flat_timing_lane_budgets must be removed
 
 The check that a listed miss still occurs is made on each run alone, while
-both runs read the one pending list. With the misses on the flow's
-parasitics and none on sign-off's, one of the two steps fails whether the
-row is kept or removed. The least margins on sign-off's extraction are
+both runs read one pending key. Since commit 07f0a89 each parasitics source
+has its own key (``flat_timing_routed_lane_budgets`` and
+``flat_timing_signoff_lane_budgets``), and in R33 both steps passed with the
+same figures. The least margins on sign-off's extraction are
 0.079 ns to a late bound (``u_lane1/run_credit``, slow) and 0.024 ns to an
 early bound (``u_lane0/scan_out``, typical).
 

@@ -236,7 +236,20 @@ applies to exactly one line and the proof fails on an assertion.
    fault seen, as it must be
 
 In the counterexample an update commits in beat 1, so beat 3 carries the new
-update's h5 and h4 instead of the taken ones. The fault of section 3 is
+update's h5 and h4 instead of the taken ones.
+
+Since commit 16ecced the beats shift out of the hold register, and the edit
+of the seeded copy follows it (commit 921dc74). On that RTL the run gave:
+
+.. code-block:: text
+
+   <         coef_data <= coef_hold[0];
+   >         coef_data <= ready_coef[64*coef_beat +: 64];
+   failed assertion pose_commit_formal.\beats.beat_words at coef_beats_check.sv:80.7-80.95 step 21
+   DONE (FAIL, rc=2)
+   fault seen, as it must be
+
+The proof passed on that RTL and all 8 covers were reached in the same run. The fault of section 3 is
 still found in the joined harness, on ``both_keeps_new`` and ``ready_flag``
 at step 30.
 

@@ -117,8 +117,12 @@ are in "Flat timing across the top and the four lanes", section 9.
 4. Open
 =======
 
-- The failed step above. The pending row and the check that reads it serve
-  both flat runs, and neither was changed in this run.
+- The failed step above. Both flat runs read one pending key. Since commit
+  07f0a89 each parasitics source has its own key
+  (``flat_timing_routed_lane_budgets`` and
+  ``flat_timing_signoff_lane_budgets``), and only the first is listed. The
+  script, run again on R32's twelve sessions with the new keys, passed on
+  both, and R33 repeated ``make signoff`` on that commit.
 - The top's mutant check catches 24 of 30 against 26. The survivors are
   listed with their reasons in "Outcrop-PWU top-level testbench", section
   7.
