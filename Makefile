@@ -59,6 +59,18 @@ signoff-record: build/top/final.gds
 	signoff run signoff/pwu_lane.toml --record --out build/signoff/pwu_lane
 	signoff run signoff/pwu_top.toml --record --out build/signoff/pwu_top
 
+# The top's DRC with the kit's extra rules, which its sign-off leaves out.
+# A copy of the configuration turns them on and allows the deck four times
+# the tools' time-out, since the rules take hours on the whole top.
+DRC_EXTRA := build/signoff/pwu_top_drc_extra
+
+signoff-top-drc-extra: build/top/final.gds
+	@mkdir -p build/signoff
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = 2/patience = 4/' \
+	  -e '0,/^include/s//name    = "pwu_top"\ninclude/' signoff/pwu_top.toml > build/signoff/pwu_top_drc_extra.toml
+	grep -q '^extra_rules = true' build/signoff/pwu_top_drc_extra.toml
+	signoff run build/signoff/pwu_top_drc_extra.toml --only drc --out $(DRC_EXTRA)
+
 # The top's macro GDS must be the file that the lane's sign-off judged
 gds-same: build/lane/final.gds
 	python3 scripts/gds_same.py build/lane/final.gds build/lane/pwu_lane.gds
@@ -107,7 +119,7 @@ signoff-ir-split:
 	python3 scripts/check_ir_split.py build/signoff/pwu_lane/report.json build/signoff/pwu_top/report.json
 
 .PHONY: synth layout views check-floorplan early early-lane early-top signoff signoff-lane signoff-slack signoff-ir-split \
-        signoff-top signoff-lane-timing signoff-record gds-same gds-same-broken
+        signoff-top signoff-lane-timing signoff-record signoff-top-drc-extra gds-same gds-same-broken
 
 # ----------------------------------------------------------------------------
 # Continuous integration
