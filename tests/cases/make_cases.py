@@ -264,6 +264,58 @@ def case_late_source(generator, width):
     return text, planes, []
 
 
+def last_row_step_shows(words, seed, fill, step, width):
+    """True when quarter 3's row 799 changes if its row step adds `step` in
+    place of h4. Nv of that row then moves by step - h4, which h4 + a and
+    h5 + b give exactly at y = 799 for 799 a + 256 b = step - h4 (799 is odd,
+    so a always exists)."""
+    change = model.signed32(step) - model.signed32(words[4])
+    a = (change * pow(799, -1, 256)) % 256
+    a = a - 256 if a >= 128 else a
+    b = (change - 799 * a) // 256
+    moved = list(words)
+    moved[4] = (words[4] + a) & model.MASK32
+    moved[5] = (words[5] + b) & model.MASK32
+    pixels = model.beats_to_pixels(model.source_beats(seed))
+    clean = model.warp_pixels(words, pixels, fill, width).quarters[3]
+    stepped = model.warp_pixels(moved, pixels, fill, width).quarters[3]
+    last_row = slice((model.ROWS - 1) * model.WORDS_PER_ROW, model.ROWS * model.WORDS_PER_ROW)
+    return bool(np.any(clean[last_row] != stepped[last_row]))
+
+
+def case_boundary_reset(generator, width):
+    seed_list = seeds(generator, 7)
+    fills = [0, 1, 0, 1, 0, 0, 0]
+    step = 1 << 24 >> 6
+    planes = []
+    for index in range(7):
+        for _ in range(200):
+            geometry = mild_pose(generator, width)
+            words = model.pose_words(**geometry)
+            seed, fill = seed_list[index], fills[index]
+            if not all(last_row_step_shows(words, seed, fill, words[4] + change, width)
+                       for change in (step, -step)):
+                continue
+            if not planes:
+                break
+            previous_seed, previous_geometry, previous_fill = planes[-1]
+            previous = model.pose_words(**previous_geometry)
+            if (words[4] != previous[4] and words[5] != previous[5]
+                    and last_row_step_shows(previous, previous_seed, previous_fill, words[4], width)):
+                break
+        else:
+            raise RuntimeError("no mild pose whose h4 shows in row 799 of the plane before")
+        planes.append((seed_list[index], geometry, fills[index]))
+    text = ("Planes 0 to 4 run back to back with lane 3 finishing each plane last, and\n"
+            "a core reset cuts plane 4. Planes 5 and 6 each start at once after a core\n"
+            "reset, before their source, and a second reset cuts plane 5. Consecutive\n"
+            "planes differ in h4 and h5. Quarter 3's strip words of row 799 change when\n"
+            "the step to that row adds the next plane's h4, or its own h4 moved by 1/64\n"
+            "either way, in place of its own. CTRL keeps its fill through a core reset,\n"
+            "so planes 4 to 6 share fill 0.")
+    return text, planes, []
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -276,6 +328,7 @@ CASES = {
     "pose_replace": case_pose_replace,
     "fill_change": case_fill_change,
     "late_source": case_late_source,
+    "boundary_reset": case_boundary_reset,
 }
 
 
