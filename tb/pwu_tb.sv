@@ -57,12 +57,18 @@ module pwu_tb;
   real  pclk_period_ns = 20.0;
   logic clk  = 1'b0;
   logic pclk = 1'b0;
+  bit   clk_running = 1'b1;
 
+  // A stopped clk finishes its high phase and stays low, and restarts on
+  // its own grid
   initial begin : core_clock
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
       clk_period_ns = 6.45;
     end
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (clk || clk_running) clk = ~clk;
+    end
   end
 
   // The APB clock starts at an odd offset so that its edges never meet clk's
@@ -205,6 +211,8 @@ module pwu_tb;
   int     source_delay   = 0;
   int     leftover_beats = 0;
   bit     source_abort   = 1'b0;
+  int     hold_beat      = -1;
+  bit     source_holding = 1'b0;
   bit     source_done    = 1'b1;
   longint source_beats   = 0;
 
@@ -233,6 +241,7 @@ module pwu_tb;
   bit     apb_busy        = 1'b0;
   bit     apb_in_access   = 1'b0;
   realtime apb_access_time = 0.0;
+  realtime apb_done_time   = 0.0;
   logic [31:0] ctrl_value = '0;
   int     apb_release_edges  = 0;
   int     core_release_edges = 0;
@@ -394,6 +403,10 @@ module pwu_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // Cleared at the assertion, which may come while clk is stopped
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_release_edges <= 0;
     end else if (core_release_edges < 1000) begin
@@ -437,6 +450,17 @@ module pwu_tb;
         if (strip_tvalid[q] !== 1'b0) begin
           error($sformatf("strip%0d_tvalid is not low during a core reset", q));
         end
+      end
+    end
+  end
+
+  // The same outputs seen on pclk edges while rst_n is low, which covers a
+  // core reset asserted with clk stopped
+  always @(posedge pclk) begin
+    if (checking && !rst_n) begin
+      if (src_tready !== 1'b0 || pose_ready !== 1'b0 || strip_tvalid !== 4'b0000) begin
+        error($sformatf("outputs not low with rst_n low at a pclk edge: src_tready %b, pose_ready %b, tvalid %b",
+                        src_tready, pose_ready, strip_tvalid));
       end
     end
   end
@@ -628,6 +652,7 @@ module pwu_tb;
     end
     rdata  = apb_prdata;
     slverr = apb_pslverr;
+    apb_done_time = $realtime;
     apb_in_access = 1'b0;
     last_progress = cycle;
     @(negedge pclk);
@@ -759,6 +784,15 @@ module pwu_tb;
                     (r == 0 && b == 0) || b == user_beat);
         if (source_abort) return;
         if (b == short_beat) break;
+
+        // Source paused in mid-row on request
+        if (b == hold_beat) begin
+          hold_beat = -1;
+          source_gap(1);
+          source_holding = 1'b1;
+          while (source_holding && !source_abort) @(posedge clk);
+          if (source_abort) return;
+        end
       end
 
       for (int i = 0; i < long_extra; i++) begin
@@ -1495,6 +1529,250 @@ module pwu_tb;
     final_checks(2, 2, 0, 0, 0, 0, 2);
   endtask
 
+  // Fill of the next plane, written while the plane before runs
+  task automatic next_fill(input int plane);
+    if (plane_fill(plane) != ctrl_value[1]) begin
+      ctrl_write({30'd0, plane_fill(plane), 1'b1});
+    end
+  endtask
+
+  // Lane 3 ends the plane last. Quarter 3 stops before strip 29, so lane 3
+  // waits for credit at the start of strip 31 while the other lanes finish
+  // and the next pose waits ready. Once quarter 3 runs again, the lane
+  // issues strip 31 at full rate and the next plane starts right after its
+  // last run.
+  task automatic last_lane_boundary(input int plane);
+    longint release_cycle;
+    longint first_word;
+    ready_hold[3] = plane * PLANE_WORDS + 29 * STRIP_WORDS;
+    ready_mode[3] = 4;
+    next_fill(plane + 1);
+    pose_update(plane + 1);
+    while (expect_index[0] < (plane + 1) * PLANE_WORDS || expect_index[1] < (plane + 1) * PLANE_WORDS ||
+           expect_index[2] < (plane + 1) * PLANE_WORDS || expect_index[3] < ready_hold[3]) begin
+      @(posedge clk);
+    end
+    repeat (200) @(posedge clk);
+    check_read("STATUS", REG_STATUS, 32'hF, {28'd0, STATUS_STAGED | STATUS_SOURCE | STATUS_POSE_READY | STATUS_IN_PLANE});
+    ready_mode[3] = 0;
+    release_cycle = cycle;
+
+    // Strip 31 of lane 3 and the next plane's first strip are 1,000 runs
+    // each, at one run a cycle at most
+    wait_plane_all(plane + 1);
+    first_word = plane_first_cycle[0][plane + 1];
+    for (int q = 1; q < 4; q++) begin
+      if (plane_first_cycle[q][plane + 1] < first_word) first_word = plane_first_cycle[q][plane + 1];
+    end
+    $display("INFO quarter 3 released at cycle %0d, first word of plane %0d %0d cycles later", release_cycle, plane + 1,
+             first_word - release_cycle);
+    if (first_word - release_cycle < 2000) begin
+      error($sformatf("plane %0d sent its first word %0d cycles after lane 3 could finish plane %0d",
+                      plane + 1, first_word - release_cycle, plane));
+    end
+  endtask
+
+  // The next pose reaches a waiting boundary while quarter 0 is held off
+  // before strip 30, so that quarters 1 to 3 are inside their first strip
+  // of the next plane long before quarter 0 can write its own
+  task automatic held_quarter_boundary(input int plane);
+    logic [31:0] latency;
+    logic        slverr;
+    longint      word_cycle;
+    longint      release_cycle;
+    longint      drained_cycle;
+    ready_hold[0] = plane * PLANE_WORDS + 30 * STRIP_WORDS;
+    ready_mode[0] = 4;
+    while (expect_index[1] < (plane + 1) * PLANE_WORDS || expect_index[2] < (plane + 1) * PLANE_WORDS ||
+           expect_index[3] < (plane + 1) * PLANE_WORDS || expect_index[0] < ready_hold[0]) begin
+      @(posedge clk);
+    end
+    repeat (300) @(posedge clk);
+    next_fill(plane + 1);
+    repeat (100) @(posedge clk);
+    wait_status(STATUS_STAGED | STATUS_SOURCE, 4);
+
+    pose_update(plane + 1);
+    word_cycle = last_commit_word_cycle;
+    repeat (300) @(posedge clk);
+    ready_mode[0] = 0;
+    release_cycle = cycle;
+    while (expect_index[0] < plane * PLANE_WORDS + 31 * STRIP_WORDS) @(posedge clk);
+    drained_cycle = cycle;
+    wait_plane_all(plane + 1);
+    reg_read(REG_LATENCY, latency, slverr);
+    $display("INFO quarter 0 held until %0d cycles after the last pose word, strip 30 out after %0d, first words of plane %0d after %0d %0d %0d %0d, LATENCY %0d",
+             release_cycle - word_cycle, drained_cycle - word_cycle, plane + 1,
+             plane_first_cycle[0][plane + 1] - word_cycle, plane_first_cycle[1][plane + 1] - word_cycle,
+             plane_first_cycle[2][plane + 1] - word_cycle, plane_first_cycle[3][plane + 1] - word_cycle, latency);
+    if (slverr !== 1'b0) begin
+      error("read of LATENCY gave apb_pslverr");
+    end else if (longint'(latency) < drained_cycle - word_cycle ||
+                 longint'(latency) > plane_first_cycle[0][plane + 1] - word_cycle) begin
+      error($sformatf("LATENCY reads %0d with quarter 0 held off, outside %0d to %0d",
+                      latency, drained_cycle - word_cycle, plane_first_cycle[0][plane + 1] - word_cycle));
+    end
+  endtask
+
+  // Core reset with a core-side read whose request has passed both stages
+  // of its synchronizer, the source paused after beat 3 of a row and the
+  // lanes still issuing on the rows they hold, so that run credit is on its
+  // way back. With stop_clock set, clk stops two pclk cycles before the
+  // assertion and starts again only after rst_n has risen. The next plane's
+  // pose waits on the port from before the release.
+  task automatic crossing_reset(input bit stop_clock, input int next_plane);
+    bit          read_done;
+    logic [31:0] read_data;
+    logic        read_slverr;
+    int          read_waits;
+    realtime     stop_time;
+    realtime     rise_time;
+    realtime     assert_time;
+    realtime     release_time;
+    logic [31:0] data;
+    logic        slverr;
+    int          waits;
+
+    // Source paused in mid-row
+    source_holding = 1'b0;
+    hold_beat      = 3;
+    while (!source_holding) @(posedge clk);
+    repeat (8) @(posedge clk);
+
+    // Read request two clk edges into the core
+    read_done = 1'b0;
+    fork
+      begin
+        apb_transfer(1'b0, REG_PLANES, 32'h0, 1'b0, read_data, read_slverr, read_waits);
+        read_done = 1'b1;
+      end
+    join_none
+    wait (apb_in_access);
+    @(posedge pclk);
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    if (stop_clock) begin
+      clk_running = 1'b0;
+      stop_time   = $realtime;
+      repeat (2) @(posedge pclk);
+      @(negedge pclk);
+    end
+    rst_n        = 1'b0;
+    assert_time  = $realtime;
+    source_abort = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      expect_index[q] = next_plane * PLANE_WORDS;
+      expect_limit[q] = (next_plane + 1) * PLANE_WORDS;
+    end
+
+    // The waiting read fails within three pclk cycles of the assertion
+    while (!read_done) @(posedge pclk);
+    $display("INFO PLANES read cut by the core reset, clk %s: %0d wait cycles, done %0.1f ns after the assertion, pslverr %b, data %h",
+             stop_clock ? "stopped" : "running", read_waits, apb_done_time - assert_time, read_slverr, read_data);
+    if (read_slverr !== 1'b1 || read_data !== 32'h0 || apb_done_time - assert_time > 3.0 * pclk_period_ns) begin
+      error($sformatf("PLANES read cut by the core reset: done %0.1f ns after the assertion, pslverr %b, data %h",
+                      apb_done_time - assert_time, read_slverr, read_data));
+    end
+
+    // Accesses during the reset
+    check_write("SCRATCH", REG_SCRATCH, 32'h0C10_C500 | 32'(stop_clock));
+    check_read("SCRATCH", REG_SCRATCH, 32'hFFFF_FFFF, 32'h0C10_C500 | 32'(stop_clock));
+    apb_transfer(1'b0, REG_STATUS, 32'h0, 1'b0, data, slverr, waits);
+    if (slverr !== 1'b1 || data !== 32'h0 || waits != 0) begin
+      error($sformatf("STATUS read in a core reset: pslverr %b, data %h, %0d wait cycles (expected 1, 0, 0)",
+                      slverr, data, waits));
+    end
+
+    // Release, with the pose's first word offered ahead of it
+    if (stop_clock) begin
+      repeat (20) @(posedge pclk);
+      @(negedge pclk);
+      rst_n     = 1'b1;
+      rise_time = $realtime;
+      repeat (6) @(posedge pclk);
+      apb_transfer(1'b0, REG_STATUS, 32'h0, 1'b0, data, slverr, waits);
+      if (slverr !== 1'b1 || waits != 0) begin
+        error($sformatf("STATUS read with rst_n high and clk stopped: pslverr %b after %0d wait cycles, expected 1 after 0",
+                        slverr, waits));
+      end
+      fork
+        pose_update(next_plane);
+      join_none
+      clk_running = 1'b1;
+      release_time = $realtime;
+      $display("INFO clk stopped for %0.1f ns, from %0.1f ns before rst_n fell to %0.1f ns after it rose",
+               release_time - stop_time, assert_time - stop_time, release_time - rise_time);
+    end else begin
+      repeat (100) @(posedge clk);
+      fork
+        pose_update(next_plane);
+      join_none
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+      release_time = $realtime;
+    end
+    while (!source_done) @(posedge clk);
+    source_abort   = 1'b0;
+    source_holding = 1'b0;
+
+    // The plane starts before its source, once the pose and the staged
+    // configuration allow
+    traffic_first = next_plane;
+    traffic_count = 1;
+    source_delay  = 3000;
+    fork
+      source_thread();
+    join_none
+    for (int i = 0; i < 8; i++) begin
+      apb_transfer(1'b0, REG_STATUS, 32'h0, 1'b0, data, slverr, waits);
+      if (slverr === 1'b0) begin
+        $display("INFO first STATUS read without apb_pslverr done %0.1f ns after clk ran with rst_n high, STATUS %h",
+                 apb_done_time - release_time, data[3:0]);
+        break;
+      end
+    end
+    repeat (2000) @(posedge clk);
+    check_read("STATUS", REG_STATUS, 32'hF, {28'd0, STATUS_STAGED | STATUS_IN_PLANE});
+    check_read("PLANES", REG_PLANES, 32'hFFFF_FFFF, 32'd1);
+    check_read("POSES", REG_POSES, 32'hFFFF_FFFF, 32'd1);
+    for (int q = 0; q < 4; q++) begin
+      if (expect_index[q] != next_plane * PLANE_WORDS) begin
+        error($sformatf("strip%0d sent words before plane %0d's source started", q, next_plane));
+      end
+    end
+  endtask
+
+  // Planes 0 to 4 back to back, each ending with one lane last, then two
+  // core resets with crossings pending, each followed by a plane that starts
+  // ahead of its source
+  task automatic run_boundary_reset();
+    traffic_first = 0;
+    traffic_count = 5;
+    expect_planes(0, 5);
+    ctrl_write({30'd0, plane_fill(0), 1'b1});
+    fork
+      source_thread();
+    join_none
+    pose_update(0);
+
+    for (int k = 0; k < 4; k++) begin
+      while (!plane_seen[k]) @(posedge clk);
+      if (k == 2) begin
+        held_quarter_boundary(k);
+      end else begin
+        last_lane_boundary(k);
+      end
+    end
+
+    // Clock running at the first reset, stopped across the second
+    wait_quarter0(4 * PLANE_WORDS + 8 * STRIP_WORDS);
+    crossing_reset(1'b0, 5);
+    wait_quarter0(5 * PLANE_WORDS + 8 * STRIP_WORDS);
+    crossing_reset(1'b1, 6);
+    wait_words(7 * PLANE_WORDS);
+    final_checks(1, 1, 0, 0, 0, 6, 1);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1539,6 +1817,7 @@ module pwu_tb;
       "pose_replace":    begin case_name = "pose_replace";    planes_needed = 3;  end
       "registers":       begin case_name = "fill_change";     planes_needed = 2;  end
       "late_source":     begin case_name = "late_source";     planes_needed = 2;  end
+      "boundary_reset":  begin case_name = "boundary_reset";  planes_needed = 7;  end
       default: begin
         $display("ERROR unknown run '%s'", test_name);
         $display("BENCH FAIL");
@@ -1598,6 +1877,7 @@ module pwu_tb;
       "pose_replace":    run_pose_replace();
       "registers":       run_registers();
       "late_source":     run_late_source();
+      "boundary_reset":  run_boundary_reset();
       default:           ;
     endcase
     finish_run();
