@@ -60,7 +60,8 @@
       "+test=out_of_envelope",
       "+test=pose_replace",
       "+test=registers",
-      "+test=late_source"
+      "+test=late_source",
+    "+test=boundary_reset"
     ]
   },
   "spec": "doc/plan.rst",
