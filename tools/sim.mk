@@ -79,3 +79,25 @@ sim-run: $(SIM_BIN)
 
 sim-clean:
 	rm -rf $(SIM_OBJ) $(SIM_LOGS)
+
+# ============================================================================
+# Survivor probe
+# ============================================================================
+
+# The bench with tests/probe bound in, run on boundary_reset. The probe reads
+# the design's own signals, so it is built apart from the bench.
+PROBE_DIR   ?= build/probe
+PROBE_BIN   := $(PROBE_DIR)/obj/pwu_tb
+PROBE_FLAGS := $(subst $(SIM_OBJ),$(PROBE_DIR)/obj,$(SIM_FLAGS))
+
+.PHONY: probe-survivors
+
+$(PROBE_BIN): $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) tests/probe/survivors_probe.sv
+	@mkdir -p $(PROBE_DIR)
+	$(SIM_TOOL) $(PROBE_FLAGS) $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) tests/probe/survivors_probe.sv \
+	  > $(PROBE_DIR)/build.log 2>&1 || (tail -40 $(PROBE_DIR)/build.log; exit 1)
+
+probe-survivors: $(PROBE_BIN) $(SIM_CASES)
+	$(PROBE_BIN) +test=boundary_reset +period_ns=$(SIM_PERIOD) > $(PROBE_DIR)/boundary_reset.log 2>&1
+	grep -E '^(PROBE|BENCH)' $(PROBE_DIR)/boundary_reset.log
+	grep -E '^BENCH (PASS|FAIL)' $(PROBE_DIR)/boundary_reset.log | tail -1 | grep -q '^BENCH PASS'
