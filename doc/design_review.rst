@@ -79,8 +79,8 @@ finding.
                     ``clk``.                                    the lane's bank (sections 5.1 and 4.3, as
                                                                 revised by DR-15 and DR-17).
    DR-10  medium    During a core reset APB still accepted      A synchronized core-in-reset flag.          ``core_reset``,
-                    reads of core-side counters, and the        Core-side accesses complete in their first  ``apb_reset``
-                    request and acknowledge crossing could      access cycle with ``apb_pslverr`` and read
+                    reads of core-side counters, and the        Core-side accesses complete in their first  ``apb_reset``,
+                    request and acknowledge crossing could      access cycle with ``apb_pslverr`` and read  ``boundary_reset``
                     hold ``apb_pready`` low for good.           0, and one caught by the reset completes
                                                                 within three ``pclk`` cycles (section
                                                                 2.1).
