@@ -95,17 +95,20 @@ formal-broken-beats: $(FORMAL_SOURCES)
 # Surviving mutants
 # ============================================================================
 
-# Sign-off's mutant check left three mutants of the top undecided. Each is
+# Sign-off's mutant check left these mutants of the top undecided. Each is
 # proved equivalent on the smallest unit whose outputs it leaves unchanged,
 # against a copy of that unit written here with the mutant in place. The
-# assumptions of the two lost resets are proved on the top.
+# assumptions of the proofs are proved on the units that guarantee them.
 MUTANT_DIR     := $(FORMAL_DIR)/mutants
 MUTANT_SOURCES := $(wildcard rtl/*.sv) tb/cells/sg13g2_slgcp_1.sv \
                   tests/formal/reset_release_check.sv tests/formal/sram_macros.sv \
                   tests/formal/read_sync.sby tests/formal/read_sync_formal.sv \
                   tests/formal/east_credit.sby tests/formal/east_credit_formal.sv \
                   tests/formal/window_bound.sby tests/formal/window_bound_formal.sv \
-                  tests/formal/core_reset.sby tests/formal/core_reset_formal.sv
+                  tests/formal/core_reset.sby tests/formal/core_reset_formal.sv \
+                  tests/formal/plane_start.sby tests/formal/plane_start_formal.sv \
+                  tests/formal/plane_start_pair.sv tests/formal/coef_ready.sby \
+                  tests/formal/coef_ready_formal.sv tests/formal/coef_ready_check.sv
 
 # mutant_run NAME TASK: one task of tests/formal/NAME.sby in its own folder,
 # its summary printed and its status left in NAME_TASK.status
@@ -147,12 +150,16 @@ endef
 .PHONY: formal-mutants formal-mutants-broken formal-core-reset formal-mutant-read-sync \
         formal-mutant-east-credit formal-mutant-window-bound formal-broken-core-release \
         formal-broken-core-credit formal-broken-read-sync formal-broken-east-credit \
-        formal-broken-window-bound
+        formal-broken-window-bound formal-scan-free formal-scan-free-read-sync \
+        formal-scan-free-east-credit formal-coef-ready formal-mutant-plane-start \
+        formal-broken-lane-ready formal-broken-top-ready formal-broken-plane-start
 
-formal-mutants: formal-core-reset formal-mutant-read-sync formal-mutant-east-credit formal-mutant-window-bound
+formal-mutants: formal-core-reset formal-mutant-read-sync formal-mutant-east-credit formal-mutant-window-bound \
+                formal-coef-ready formal-mutant-plane-start
 
 formal-mutants-broken: formal-broken-core-release formal-broken-core-credit formal-broken-read-sync \
-                       formal-broken-east-credit formal-broken-window-bound
+                       formal-broken-east-credit formal-broken-window-bound formal-scan-free \
+                       formal-broken-lane-ready formal-broken-top-ready formal-broken-plane-start
 
 # ----------------------------------------------------------------------------
 # Mutant copies
@@ -206,6 +213,16 @@ mkdir -p $(WINDOW_BOUND_COPY); \
   $(call mutant_copy_check,rtl/pwu_win_addr.sv,$(WINDOW_BOUND_COPY)/pwu_win_addr_mutant.sv,4)
 endef
 
+# plane_started of pwu_plane_seq.sv:64 stuck at 1. The register now resets
+# to 1 and is only ever set, and the proof starts in a reset.
+PLANE_START_COPY := $(MUTANT_DIR)/plane_start
+
+define plane_start_copy
+mkdir -p $(PLANE_START_COPY); \
+  sed "s/^\(      plane_started  <= \)1'b0;$$/\11'b1;/" rtl/pwu_plane_seq.sv > $(PLANE_START_COPY)/pwu_plane_seq.sv; \
+  $(call mutant_copy_check,rtl/pwu_plane_seq.sv,$(PLANE_START_COPY)/pwu_plane_seq.sv,2)
+endef
+
 # ----------------------------------------------------------------------------
 # Proofs and covers
 # ----------------------------------------------------------------------------
@@ -240,6 +257,21 @@ formal-mutant-window-bound: $(MUTANT_SOURCES)
 	@$(call mutant_proved,window_bound,prove)
 	@$(call mutant_run,window_bound,cover)
 	@$(call mutant_covered,window_bound)
+
+# Every lane's coef_ready, and the top's capture of it, stay 1 from a reset
+# to the first coef_valid
+formal-coef-ready: $(MUTANT_SOURCES)
+	@echo "proof of coef_ready until the first plane start, lane and top"
+	@$(call mutant_run,coef_ready,lane)
+	@$(call mutant_proved,coef_ready,lane)
+	@$(call mutant_run,coef_ready,top)
+	@$(call mutant_proved,coef_ready,top)
+
+formal-mutant-plane-start: $(MUTANT_SOURCES)
+	@echo "plane sequencer and row distributor against plane_started at 1"
+	@$(plane_start_copy)
+	@$(call mutant_run,plane_start,prove)
+	@$(call mutant_proved,plane_start,prove)
 
 # ----------------------------------------------------------------------------
 # Seeded changes
@@ -303,3 +335,54 @@ formal-broken-window-bound: $(MUTANT_SOURCES)
 	@$(call formal_seeded_check,$(WINDOW_BOUND_COPY)/pwu_win_addr_mutant.sv,$(WINDOW_BOUND_SEEDED))
 	@$(call mutant_run,window_bound,seeded)
 	@$(call mutant_failed,window_bound,seeded,outputs_equal)
+
+# The lane's coef_ready reset to 0
+LANE_READY_SEEDED := $(MUTANT_DIR)/lane_ready_seeded/pwu_lane_ctrl.sv
+
+formal-broken-lane-ready: $(MUTANT_SOURCES)
+	@mkdir -p $(dir $(LANE_READY_SEEDED))
+	@sed "s/^\(      coef_ready   <= \)1'b1;$$/\11'b0;/" rtl/pwu_lane_ctrl.sv > $(LANE_READY_SEEDED)
+	@$(call formal_seeded_check,rtl/pwu_lane_ctrl.sv,$(LANE_READY_SEEDED))
+	@$(call mutant_run,coef_ready,seeded_lane)
+	@$(call mutant_failed,coef_ready,seeded_lane,ready_until_start)
+
+# The top's captured coef_ready reset to 0
+TOP_READY_SEEDED := $(MUTANT_DIR)/top_ready_seeded/pwu_top.sv
+
+formal-broken-top-ready: $(MUTANT_SOURCES)
+	@mkdir -p $(dir $(TOP_READY_SEEDED))
+	@sed "s/^\(      captured_coef_ready <= \)'1;$$/\1'0;/" rtl/pwu_top.sv > $(TOP_READY_SEEDED)
+	@$(call formal_seeded_check,rtl/pwu_top.sv,$(TOP_READY_SEEDED))
+	@$(call mutant_run,coef_ready,seeded_top)
+	@$(call mutant_failed,coef_ready,seeded_top,ready_until_start)
+
+# plane_started cleared by a plane start instead of set, so it is 1 only
+# until the first start
+PLANE_START_SEEDED := $(MUTANT_DIR)/plane_start_seeded/pwu_plane_seq.sv
+
+formal-broken-plane-start: $(MUTANT_SOURCES)
+	@$(plane_start_copy)
+	@mkdir -p $(dir $(PLANE_START_SEEDED))
+	@sed "s/^\(        plane_started  <= \)1'b1;$$/\11'b0;/" $(PLANE_START_COPY)/pwu_plane_seq.sv > $(PLANE_START_SEEDED)
+	@$(call formal_seeded_check,$(PLANE_START_COPY)/pwu_plane_seq.sv,$(PLANE_START_SEEDED))
+	@$(call mutant_run,plane_start,seeded)
+	@$(call mutant_failed,plane_start,seeded,outputs_equal)
+
+# ----------------------------------------------------------------------------
+# Free scan_mode
+# ----------------------------------------------------------------------------
+
+# The two lost resets with the core reset built as in the top and scan_mode
+# free. scan_mode can then release rst_core_n with no clk edge, so both
+# proofs must fail.
+formal-scan-free: formal-scan-free-read-sync formal-scan-free-east-credit
+
+formal-scan-free-read-sync: $(MUTANT_SOURCES)
+	@$(read_sync_copy)
+	@$(call mutant_run,read_sync,scan_free)
+	@$(call mutant_failed,read_sync,scan_free,outputs_equal)
+
+formal-scan-free-east-credit: $(MUTANT_SOURCES)
+	@$(east_credit_copy)
+	@$(call mutant_run,east_credit,scan_free)
+	@$(call mutant_failed,east_credit,scan_free,outputs_equal)

@@ -7,10 +7,12 @@
 module read_sync_formal (
   input logic clk,
   input logic pclk,
-  input logic rst_core_n,
-  input logic rst_apb_n
+  input logic rst_apb_n,
+  input logic rst_n,
+  input logic scan_mode
 );
 
+  logic rst_core_n;
   logic trigger;
 
   read_sync_miter miter (
@@ -33,11 +35,26 @@ module read_sync_formal (
     end
   end
 
-  // Proved on the top's core reset
+`ifdef SCAN_MODE_FREE
+  // The core reset as the top builds it, with scan_mode free
+  logic core_reset_sync;
+
+  pwu_sync u_core_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (core_reset_sync)
+  );
+
+  assign rst_core_n = core_reset_sync | scan_mode;
+`else
+  // rst_core_n is left undriven, so it is free in every step, under the
+  // release rule proved on the top
   reset_release_check #(.ASSUME(1'b1)) core_release (
     .clk   (clk),
     .rst_n (rst_core_n)
   );
+`endif
 
   // ==========================================================================
   // Checks
