@@ -61,7 +61,9 @@ top with the four lanes and the lane budgets), ``serializer_drain.rst``
 (plane time against serializer pace), ``eco_stage.rst`` (the post-route ECO
 stage), ``handoff_views.rst`` (the hand-off views and their read-back) and
 ``formal_pose_commit.rst`` (the proof of the pose commit at plane start and
-of the coefficient beats). Each has a section on R32.
+of the coefficient beats). Each has a section on R32. The record "Proofs of
+the surviving mutants", made after R33, holds the equivalence proofs of four
+mutants that sign-off's mutant check leaves undecided.
 ``signoff.csv`` holds the figures that sign-off recorded for each level in
 R31, which R32 and R33 matched at both levels. ``pwu_lane_placed.png`` and
 ``pwu_top_placed.png`` are the placed layout pictures of R32 and R33 (made by
@@ -79,5 +81,6 @@ nets the lane SPEF names otherwise and on a table with an untimed pin,
 views check on broken copies of the views (``make views-check-broken``), the
 reset runs on the routed netlists on a seeded fault (``make
 gatesim-final-broken``), the proof on two seeded faults (``make
-formal-broken``), and the ECO stage on a trial that left router violations
-over placed obstructions.
+formal-broken``), the mutant proofs and the proofs of their assumptions on
+seeded copies (``make formal-mutants-broken``), and the ECO stage on a
+trial that left router violations over placed obstructions.
