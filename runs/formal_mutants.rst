@@ -351,9 +351,19 @@ to be this case. The interface description, section 8, requires
   written into both banks in ``u_lane3``) and 12 (``pwu_win_mem.sv:32``,
   ``capture_valid`` stuck at 1 in ``u_lane0``) have no proof. Their
   arguments rest on how far the lanes, the strip writers and the
-  distributor have got in a plane relative to each other, which needs
-  invariants across several units that were not written in the time given,
-  and mutant 12 also on the SRAM contents. No proof of them was attempted.
+  distributor have got in a plane relative to each other, and mutant 12
+  also on the SRAM contents. Such facts hold only in the top with its four
+  lanes, and no proof of them was written in the time given.
+* For mutant 29 one measured attempt was made by hand at commit 7ef289e,
+  with a harness in the build folder. The strip writer and the plane
+  sequencer were joined as the top wires them, with every other input free
+  and no assumption, and ``pdr`` found a difference at step 24 in 30 s of
+  CPU time. In it the latency count arms while the writer is inside a
+  plane's first strip, past word 0, so the mutant's pulse on word 1 reaches
+  the count and ``latency`` differs. The proof needs the fact that the count
+  never arms there. The top gives it only through every lane's
+  ``coef_ready`` and the run credit loop, which bounds how far the writer
+  trails the lanes' issue, and that was not proved.
 * Both copies start from zeros, as in sign-off's own proof. Registers
   without a reset start at 0 in both copies rather than at any common
   value. The proofs of the assumptions start at any value.
