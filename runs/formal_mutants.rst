@@ -302,15 +302,16 @@ which passes the same offsets as 127, so no one-bit change of the mutant's
 constant differs. The seeded change lowers the test to 62, the highest value
 at which an offset (63) changes sides. Its counterexample has
 ``clamp_flags`` differ at the first ``pipe_clk`` edge. The seeded sequencer
-drops ``plane_started`` at the first plane start, while the captured
-``coef_ready`` still shows the lanes busy, so ``row_wr_count`` holds 800
-where the original reports the new plane's rows.
+drops ``plane_started`` at the first plane start. When the next plane's
+first beat comes while the captured ``coef_ready`` still shows a lane busy,
+``row_wr_count`` holds 800 where the original reports the new plane's
+rows.
 
 6. Free scan_mode
 =================
 
-Sign-off's own analysis of mutant 7 reported a difference at frame 15 in
-its model, whose inputs are only numbered. To see whether a free
+Sign-off's set-aside analysis of mutant 7 reported a difference at frame 15
+in its own model, whose inputs are only numbered. To see whether a free
 ``scan_mode`` explains it, ``make formal-scan-free`` runs the proofs of
 mutants 7 and 17 with the core reset built as in the top
 (``u_core_reset_sync`` ORed with ``scan_mode``) in place of the release
@@ -326,8 +327,8 @@ the run at commit f80b2fe.
    lane (17)          FAIL    4     248 s
    =================  ======  ====  ========
 
-Both counterexamples do the same. ``rst_n`` is low, so the synchronizer
-holds ``core_reset_sync`` at 0, and ``scan_mode`` alone sets
+Both counterexamples do the same. While the synchronizer still holds
+``core_reset_sync`` at 0 after ``rst_n``, ``scan_mode`` alone sets
 ``rst_core_n``. ``scan_mode`` falls in the step of a ``clk`` edge, which
 asserts ``rst_core_n``, and the mutant's flop takes the value at its input
 (a read request, a credit). ``scan_mode`` rises again before the next
@@ -383,5 +384,7 @@ to be this case. The interface description, section 8, requires
   netlists are compared with the RTL by sign-off's equivalence steps.
 * The units are proved for any ``lane_index``, which includes the instances
   that hold the mutants (``u_lane0`` and ``u_lane2``).
-* ``make formal`` now also runs ``make formal-mutants``, which adds about
-  8 minutes to it. ``make formal-broken`` is not part of ``make signoff``.
+* ``make formal`` now also runs ``make formal-mutants``. At commit 77f6b8b
+  the whole of ``make formal`` passed in 8 min 17 s, of which the mutant
+  proofs took 6 min. ``make formal-broken`` is not part of ``make
+  signoff``.
