@@ -20,7 +20,8 @@ and was not adopted. R29's timing comes from a run of its global route
 stage with the stop on overflow turned into a message, and its overflow is
 the tracks over the reserve in the three final routes. R31 signed off the
 development build of commit e13fcda, with the lane judged on the identical
-lane GDS of commit c0c9979.
+lane GDS of commit c0c9979. R34 ran sign-off's mutant proofs alone, and R35
+its DRC alone, with the kit's extra rules, on the GDS of R33.
 
 .. table:: Runs
 
@@ -49,6 +50,8 @@ lane GDS of commit c0c9979.
    R31  both   sign-off (whole)      +0.191    0         +0.071  0            0    5.859 mm2           e13fcda
    R32  both   sign-off (whole)      +0.191    0         +0.071  0            0    5.859 mm2           cc600e2
    R33  both   sign-off (whole)      +0.191    0         +0.071  0            0    5.859 mm2           c99aaaf
+   R34  top    mutant proofs         n/a       n/a       n/a     n/a          n/a  n/a                 322a0b0
+   R35  top    DRC, extra rules      n/a       n/a       n/a     n/a          0    5.859 mm2           7885e1a
    ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
 
 2. Records of the project's own checks
