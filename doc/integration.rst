@@ -28,8 +28,9 @@ the first 12 digits of their SHA-256), and sign-off gave the figures that
 R31 had recorded for the same layouts. Sign-off passed ``pwu_lane`` and
 left ``pwu_top`` open on one item, the top's surviving mutants (24 of 30
 caught against 26). One step of the run failed, the flat run on sign-off's
-parasitics (section 12.2). Other figures are derived from the specification
-or name their run record.
+parasitics (section 12.2). The release runs R33 and R36 built the same GDS
+of both levels again and gave the same figures, with every step passing.
+Other figures are derived from the specification or name their run record.
 
 2. Outline and pins
 ===================

@@ -14,7 +14,7 @@ corner for setup and the fast corner for hold, with 5% OCV and 0.2 ns setup
 uncertainty. Placement figures use ideal clocks and estimated wires, and
 routed figures use extracted parasitics. Area is the die (lane, top) or the
 standard cells (synthesis). A row for both levels gives the top's figures,
-and those of R28, R31, R32 and R33 are sign-off's. R24 is placed WNS on ideal
+and those of R28, R31, R32, R33 and R36 are sign-off's. R24 is placed WNS on ideal
 clocks, R26 ran on the scripts of its own record applied to commit 1152006
 and was not adopted. R29's timing comes from a run of its global route
 stage with the stop on overflow turned into a message, and its overflow is
@@ -52,6 +52,7 @@ its DRC alone, with the kit's extra rules, on the GDS of R33.
    R33  both   sign-off (whole)      +0.191    0         +0.071  0            0    5.859 mm2           c99aaaf
    R34  top    mutant proofs         n/a       n/a       n/a     n/a          n/a  n/a                 322a0b0
    R35  top    DRC, extra rules      n/a       n/a       n/a     n/a          0    5.859 mm2           7885e1a
+   R36  both   sign-off (whole)      +0.191    0         +0.071  0            0    5.859 mm2           e17ecf3
    ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
 
 2. Records of the project's own checks
