@@ -55,4 +55,5 @@ their times are given below, from their logs.
 The whole check took 104 minutes. No marker needed a fix. The top's
 configuration keeps the extra rules off, because with them the DRC alone
 took 104 minutes, where the top's whole sign-off took 7 minutes in R36, and
-this run is the record that the release GDS passes them. The lane's sign-off runs them on the lane's own GDS.
+this run is the record that the release GDS passes them. The lane's
+sign-off runs them on the lane's own GDS.
