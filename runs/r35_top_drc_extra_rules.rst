@@ -2,9 +2,9 @@
 .. r35_top_drc_extra_rules.rst    the top's DRC with the kit's extra rules
 .. ----------------------------------------------------------------------------
 
-===========================================
+============================================
 R35 The top's DRC with the kit's extra rules
-===========================================
+============================================
 
 1. Run
 ======
