@@ -92,7 +92,7 @@ gds-same-broken: build/lane/final.gds
 
 SIGNOFF_STEPS := signoff-lane signoff-top gds-same equiv-final check-floorplan views-check scan-flush \
                  xcheck gatesim-final flat-timing flat-timing-signoff serializer-drain formal \
-                 signoff-slack signoff-ir-split
+                 formal-mutants-broken signoff-slack signoff-ir-split
 
 # Every step runs and is reported, so that one failure does not hide another
 signoff: layout views
@@ -120,6 +120,18 @@ signoff-ir-split:
 
 .PHONY: synth layout views check-floorplan early early-lane early-top signoff signoff-lane signoff-slack signoff-ir-split \
         signoff-top signoff-lane-timing signoff-record signoff-top-drc-extra gds-same gds-same-broken
+
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+
+# make formal also proves the surviving mutants, which take most of its time.
+# These two targets hold the pose commit proofs alone, with their seeded faults.
+formal-pose-commit: formal-prove formal-cover
+
+formal-pose-commit-broken: formal-broken-pose formal-broken-beats
+
+.PHONY: formal-pose-commit formal-pose-commit-broken
 
 # ----------------------------------------------------------------------------
 # Continuous integration
