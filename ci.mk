@@ -2,39 +2,90 @@
 # ci.mk    continuous integration steps
 # ----------------------------------------------------------------------------
 
-CI_DIR   := build/ci
-CI_STEPS := model function-lane function-top synth equiv layout gds-same \
-            equiv-final early check-floorplan routed-slack views scan-flush \
-            xcheck gatesim-final flat-timing serializer-drain formal
+CI_DIR := build/ci
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+# ----------------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------------
 
-# Every step runs and is reported, so that one failure does not hide another
+# The steps run in three tracks side by side, each track in its own order.
+# The flow's track holds every step that reads the layout, because the
+# layout's stage keys are rewritten by each make that names a stage, and two
+# makes doing so at once can trip over each other's key files.
+CI_TRACKS         := flow function sources
+CI_TRACK_flow     := synth equiv layout gds-same equiv-final early check-floorplan routed-slack \
+                     views scan-flush xcheck gatesim-final flat-timing
+CI_TRACK_function := function-top formal
+CI_TRACK_sources  := model function-lane serializer-drain
+
+# Steps in the order of the summary
+CI_STEPS := model function-lane function-top synth equiv layout gds-same equiv-final early \
+            check-floorplan routed-slack views scan-flush xcheck gatesim-final flat-timing \
+            serializer-drain formal
+
+# Cores of each track, 15 in all: 8 for the flow, whose layout runs 8
+# threads, 4 for the top's function checks and 3 for the lane's. A step runs under a make of its
+# own, with CI_JOBS_STEP jobs where that is set.
+CI_JOBS_gatesim-final  := 2
+CI_JOBS_flat-timing    := 6
+CI_FLAT_THREADS        := 1
+CI_FUNCTION_TOP_CORES  := 4
+CI_JOBS_formal         := 4
+CI_FUNCTION_LANE_CORES := 3
+
+.PHONY: ci $(addprefix ci-track-,$(CI_TRACKS)) $(addprefix ci-step-,$(CI_STEPS)) $(addprefix ci-,$(CI_STEPS))
+
+# Every step runs and is reported, so that one failure does not hide another.
+# A step whose result is missing counts as failed.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
+	@start=$$(date +%s); \
+	for track in $(CI_TRACKS); do $(MAKE) --no-print-directory ci-track-$$track & done; \
+	wait; \
+	failed=0; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); verdict=PASS; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; tail -40 $(CI_DIR)/$$step.log; \
+	  test -f $(CI_DIR)/$$step.result || echo "FAIL $$step (no result)" > $(CI_DIR)/$$step.result; \
+	  cat $(CI_DIR)/$$step.result >> $(CI_DIR)/summary.txt; \
+	  if ! grep -q '^PASS' $(CI_DIR)/$$step.result; then \
+	    failed=$$((failed + 1)); \
+	    echo "---- $$step: last lines of $(CI_DIR)/$$step.log"; \
+	    tail -40 $(CI_DIR)/$$step.log 2>/dev/null; \
 	  fi; \
-	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed, $$(( $$(date +%s) - start )) s" \
+	  | tee -a $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
+
+$(addprefix ci-track-,$(CI_TRACKS)): ci-track-%:
+	@for step in $(CI_TRACK_$*); do $(MAKE) --no-print-directory ci-step-$$step; done
+
+# One step into its own log, with its verdict line printed and kept
+$(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -k -j$(or $(CI_JOBS_$*),1) ci-$* \
+	    > $(CI_DIR)/$*.log 2>&1; then \
+	  verdict=PASS; \
+	else \
+	  verdict=FAIL; \
+	fi; \
+	echo "$$verdict $* ($$(( $$(date +%s) - start )) s)" | tee $(CI_DIR)/$*.result
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
 
 # Model
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
-# Lock, design description, testbench and mutants at each level
+# Lock, design description, testbench, coverage and mutants at each level
 ci-function-lane:
-	signoff run signoff/pwu_lane.toml --only lock,design,bench,mutants --out $(CI_DIR)/function_lane
+	signoff run signoff/pwu_lane.toml -j $(CI_FUNCTION_LANE_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/function_lane
 
 ci-function-top:
-	signoff run signoff/pwu_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/function_top
+	signoff run signoff/pwu_top.toml -j $(CI_FUNCTION_TOP_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/function_top
 
 # Flow at full size through routing and GDS at both levels
 ci-synth: synth
@@ -67,8 +118,11 @@ ci-xcheck: xcheck xcheck-broken
 
 ci-gatesim-final: gatesim-final gatesim-final-broken
 
+ci-flat-timing: CHECK_THREADS := $(CI_FLAT_THREADS)
 ci-flat-timing: flat-timing
 
-ci-formal: formal formal-broken
+# The pose commit proofs and their seeded faults. The mutant proofs are left
+# to make signoff.
+ci-formal: formal-pose-commit formal-pose-commit-broken
 
 ci-serializer-drain: serializer-drain
