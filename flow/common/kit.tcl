@@ -14,6 +14,11 @@ set site_width   0.48
 set sram_2p      RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_1p      RM_IHPSG13_1P_256x32_c2_bm_bist
 
+# The cells are timed with the platform's Liberty, the files that sign-off
+# reads. The kit's own copy in libs.ref is a later revision, whose tables
+# read 0.20 ns slower on the lane's worst path (R37).
+set cell_lib_dir $platform_dir/lib
+
 # Liberty corners of the cells and of the SRAMs
 set cell_corner(slow) slow_1p08V_125C
 set cell_corner(typ)  typ_1p20V_25C

@@ -28,7 +28,7 @@ foreach block $blocks {
   read_lef $block_dir/$block.lef
 }
 
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+read_liberty $cell_lib_dir/sg13g2_stdcell_$cell_corner($corner).lib
 foreach macro $macros {
   read_liberty $kit_dir/sg13g2_sram/lib/${macro}_$sram_corner($corner).lib
 }

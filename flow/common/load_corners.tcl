@@ -60,7 +60,7 @@ foreach block $blocks {
 
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  read_liberty -corner $corner $cell_lib_dir/sg13g2_stdcell_$cell_corner($corner).lib
   foreach macro $macros {
     read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${macro}_$sram_corner($corner).lib
   }
@@ -73,10 +73,30 @@ foreach corner $corners {
 # Stage databases
 # ----------------------------------------------------------------------------
 
+# Resistance of each cut in ohms, as sign-off extracts it. The platform's
+# wire values give Via1 to Via4 2 ohm, which left the estimates at 0.3 times
+# sign-off's wire resistance on the lane (R37), and are set again here.
+set cut_resistance {
+  Cont     22.0
+  Via1     20.0
+  Via2     20.0
+  Via3     20.0
+  Via4     20.0
+  TopVia1   4.0
+  TopVia2   2.2
+}
+
 # Port budgets count from the registers' mean clock arrival once the tree
 # stands, so the constraints are read after the wire values are set
 proc read_constraints {} {
   source $::platform_dir/setRC.tcl
+  foreach corner $::corners {
+    dict for {via ohms} $::cut_resistance {
+      if {$via ne "Cont"} {
+        set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+      }
+    }
+  }
   tool_step wire_model
   read_sdc $::sdc_file
 
