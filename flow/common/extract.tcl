@@ -2,42 +2,153 @@
 # extract.tcl    routed wires extracted once for each corner
 # ----------------------------------------------------------------------------
 
-# The platform's wire values, read with the constraints, leave 2 ohm a cut
-# on Via1 to Via4 in the database. The technology LEF's cut resistance is
-# set again before extraction, as sign-off sets it.
-set cut_resistance {
-  Cont     22.0
-  Via1     20.0
-  Via2     20.0
-  Via3     20.0
-  Via4     20.0
-  TopVia1   4.0
-  TopVia2   2.2
+# Factors of each corner against the nominal rules, those of sign-off's own
+# corner files. Sign-off scales capacitance alone and keeps the nominal
+# resistance. The router's nominal extraction reads the same nets as sign-off's
+# to 1% in capacitance and 0.5% in resistance (R37), so only the factors
+# differed, and a slow resistance of 1.17 times cost the lane 0.06 ns.
+set wire_factors {
+  slow  {1.00 1.12}
+  typ   {1.00 1.00}
+  fast  {1.00 0.88}
 }
 
-# Wire resistance and capacitance factors of each corner against the
-# nominal rules. Resistance follows the sheet resistance of Metal2 to Metal5
-# in the kit's process specification (73, 88 and 103 mohm/sq, also the
-# tables of its minimum and maximum OpenRCX rules). Capacitance follows the
-# kit's minimum and maximum OpenRCX rules against its nominal ones, whose
-# total wire capacitance on both routed levels came to 0.89 and 1.11 times.
-# Those rules are not extracted with directly because their nominal reads
-# 2.7 to 2.9 times the capacitance of the calibrated rules.
-set wire_factors {
-  slow  {1.17 1.11}
-  typ   {1.00 1.00}
-  fast  {0.83 0.89}
+# The router's extraction gives every via cut a capacitance, which sign-off's
+# extractor leaves out, and reads Metal4 lower. Fitted net by net on both
+# routed levels (R37), the cuts come to the values below by the metal under
+# them (pF), 3.4% of the lane's wire capacitance and 15% on nets of 1 to 2 fF.
+# The fit put Metal4 0.006 to 0.009 fF per micron low. The top's APB read
+# paths, which run long on Metal4, come within 20 ps of sign-off at 0.010.
+# Each net's capacitance to ground is set right by these terms before the
+# corners are written.
+set via_capacitance {
+  Metal1  0.036e-3
+  Metal2  0.026e-3
+  Metal3  0.031e-3
+  Metal4  0.025e-3
+}
+set wire_capacitance {
+  Metal4  -0.010e-3
+}
+
+# Capacitance that the router counts beyond sign-off on each routed net, in
+# pF, by net name
+proc extra_capacitances {} {
+  set result {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set total 0.0
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+        if {[dict exists $::via_capacitance $layer]} {
+          set total [expr {$total + [dict get $::via_capacitance $layer]}]
+        }
+      } else {
+        set layer [[$shape getTechLayer] getName]
+        if {[dict exists $::wire_capacitance $layer]} {
+          set length [expr {double([$shape getLength]) / $dbu}]
+          set total [expr {$total + $length * [dict get $::wire_capacitance $layer]}]
+        }
+      }
+    }
+    if {$total != 0.0} {
+      dict set result [string map {\\ {}} [$net getName]] $total
+    }
+  }
+  return $result
+}
+
+# Copies SOURCE to TARGET with each net's ground capacitors scaled by the
+# terms above
+proc correct_capacitance {source target} {
+  set extra [extra_capacitances]
+  set handle [open $source r]
+  fconfigure $handle -translation binary
+  set lines [split [read $handle] \n]
+  close $handle
+
+  set names {}
+  set output {}
+  set count [llength $lines]
+  set removed 0.0
+  for {set index 0} {$index < $count} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^(\*\d+) (\S+)$} $line -> key name]} {
+      dict set names $key [string map {\\ {}} $name]
+    }
+    if {![regexp {^\*D_NET (\S+) (\S+)} $line -> key total]} {
+      lappend output $line
+      continue
+    }
+
+    # The net's lines up to *END, and its capacitance to ground
+    set end $index
+    while {[lindex $lines $end] ne "*END"} {
+      incr end
+    }
+    set block [lrange $lines [expr {$index + 1}] [expr {$end - 1}]]
+    set ground 0.0
+    set section ""
+    foreach item $block {
+      if {[string index $item 0] eq "*"} {
+        set section $item
+      } elseif {$section eq "*CAP" && [llength $item] == 3} {
+        set ground [expr {$ground + [lindex $item 2]}]
+      }
+    }
+    set cut 0.0
+    if {[dict exists $names $key] && [dict exists $extra [dict get $names $key]]} {
+      set cut [expr {min([dict get $extra [dict get $names $key]], $ground)}]
+    }
+    set scale [expr {$ground > 0.0 ? ($ground - $cut) / $ground : 1.0}]
+    set removed [expr {$removed + $cut}]
+
+    lappend output [format "*D_NET %s %.6g" $key [expr {$total - $cut}]]
+    set section ""
+    foreach item $block {
+      if {[string index $item 0] eq "*"} {
+        set section $item
+      } elseif {$section eq "*CAP" && [llength $item] == 3} {
+        lassign $item number node value
+        set item [format "%s %s %.6g" $number $node [expr {$value * $scale}]]
+      }
+      lappend output $item
+    }
+    lappend output "*END"
+    set index $end
+  }
+
+  set handle [open $target w]
+  fconfigure $handle -translation binary
+  puts -nonewline $handle [join $output \n]
+  close $handle
+  puts [format "extraction: %.2f pF taken off to match sign-off's extractor" $removed]
 }
 
 # Writes BASE.spef with the nominal rules and BASE_CORNER.spef for each
 # loaded corner, and reads each into its corner
 proc extract_corners {base} {
+  # The platform's wire values leave 2 ohm a cut in the database
   set tech [ord::get_db_tech]
   dict for {layer ohms} $::cut_resistance {
     [$tech findLayer $layer] setResistance $ohms
   }
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $base.spef
+  write_spef $base.raw.spef
+  correct_capacitance $base.raw.spef $base.spef
+  file delete $base.raw.spef
 
   # Each corner is the nominal file with its resistance and capacitance units
   # scaled, which scales every resistor and capacitor of it, vias included
