@@ -9,15 +9,7 @@ source $flow_dir/common/summary.tcl
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 
-# The final report times the design as sign-off does, so the layout's own
-# bounds on the nets into hardened blocks are left out. The flat run holds
-# the lane budgets on the extracted design.
-unset -nocomplain budget_sdc_file
-read_constraints
-set_propagated_clock [all_clocks]
-
 write_verilog -remove_cells $fill_cells $build_dir/final.v
-write_sdc $build_dir/$design.sdc
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -36,6 +28,26 @@ foreach bterm [$block getBTerms] {
 
 source $flow_dir/common/extract.tcl
 extract_corners $build_dir/final
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The final report times the design as sign-off does, so the layout's own
+# bounds on the nets into hardened blocks are left out. The flat run holds
+# the lane budgets on the extracted design.
+unset -nocomplain budget_sdc_file
+
+# Port budgets count from the register nearest the mean clock arrival, and
+# sign-off picks it on extracted wires. Read before the wires, the top's
+# budgets counted from a register 0.09 ns early (R37). The wires are read
+# once more after the constraints, which a later load would otherwise miss.
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/final_$corner.spef
+}
+write_sdc $build_dir/$design.sdc
 
 # ----------------------------------------------------------------------------
 # Report
