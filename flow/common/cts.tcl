@@ -16,6 +16,27 @@ set dbu   [$block getDbUnitsPerMicron]
 # Port nets
 # ----------------------------------------------------------------------------
 
+# Setup repair at placement can hang register pins straight on a port net,
+# where hold repair adds nothing because the net is kept. On the platform's
+# Liberty three of the lane's reset pins ended on rst_n itself and missed
+# removal by 0.04 ns (R37), so such pins get a buffer of their own first.
+set register_pins [concat [all_registers -data_pins] [all_registers -async_pins]]
+set count 0
+foreach port [all_inputs -no_clocks] {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+    if {$pin in $register_pins} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads]} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+      -buffer_name port_load_buf_$count -net_name port_load_$count
+    incr count
+  }
+}
+puts "register pins on input ports moved behind a buffer: $count ports"
+
 # Each port keeps the one buffer that placement gave it, so the next level
 # sees a single cell input at every pin and hold repair adds no buffer
 # beside it. Setup repair at placement left some of these buffers far from
