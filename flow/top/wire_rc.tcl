@@ -4,7 +4,7 @@
 
 # Layer values fitted net by net to sign-off's nominal extraction of the
 # routed top (R37). Resistance fits every net to 0.5%. Capacitance depends on
-# the neighbours and fits the middle half of the nets to within 15%. The
+# the neighbours and fits the middle half of the nets to within 17%. The
 # platform's own values read 1.4 to 5.7 times the wire resistance and a tenth
 # of the via resistance.
 set layer_rc {
@@ -17,7 +17,7 @@ set layer_rc {
 
 # Placement estimates see no vias, so their resistance per micron carries the
 # vias' share. These values put the placed estimate of the release top at
-# 1.0 times sign-off's resistance and 0.95 times its capacitance.
+# 0.99 times sign-off's resistance and 0.90 to 0.98 times its capacitance.
 set placed_rc {1.30e-3 0.195e-3}
 
 # Corner factors as in extract.tcl
