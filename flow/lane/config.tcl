@@ -98,9 +98,13 @@ set late_clock_buffer    sg13g2_buf_4
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Hold into the SRAMs needs 0.10 ns to stay met once routed
-set setup_margin         0.05
-set route_setup_margin   0.05
+# The lane's estimates count the slow corner's wires at their nominal
+# capacitance, so the routed lane read 0.08 ns below its placed estimate and
+# 0.11 ns below its global-route estimate (R37), and each repair keeps that
+# much in hand. Hold lost 0.02 ns from global route to the routed lane, and
+# the SRAM inputs need 0.10 ns at the repairs to stay met.
+set setup_margin         0.10
+set route_setup_margin   0.12
 set hold_margin          0.10
 
 # ----------------------------------------------------------------------------

@@ -112,10 +112,11 @@ set strip_clock_early    0.40
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# The routed wires, extracted at the LEF's via resistance and the slow
-# corner's factors, read 0.3 to 0.5 ns slower on the longest top paths
-# than the repairs' estimates, so setup is repaired with that much margin
-set setup_margin         0.30
+# On wire values fitted to sign-off the top's placed estimate reads 0.08 ns
+# and its global-route estimate 0.5 ns below its routed slack (R37), so setup
+# needs no margin beyond the common 0.05 ns. Hold lost 0.04 ns from global
+# route to the routed top.
+set setup_margin         0.05
 set hold_margin          0.10
 
 # ----------------------------------------------------------------------------
