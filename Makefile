@@ -111,15 +111,58 @@ signoff: layout views
 	echo "$$failed of the sign-off steps failed"; \
 	test $$failed -eq 0
 
+# The release run also holds each level's routed slack and wires to the
+# correlation bound against sign-off's own run
 signoff-slack:
 	python3 scripts/check_slack.py build/lane/reports/final.rpt lane routed signoff/pending
 	python3 scripts/check_slack.py build/top/reports/final.rpt top routed signoff/pending
+	$(MAKE) --no-print-directory correlation CORRELATION_SIGNOFF=build/signoff
 
 signoff-ir-split:
 	python3 scripts/check_ir_split.py build/signoff/pwu_lane/report.json build/signoff/pwu_top/report.json
 
+# ----------------------------------------------------------------------------
+# Correlation with sign-off
+# ----------------------------------------------------------------------------
+
+# Each level's estimates, extraction and slack against a sign-off run of the
+# same layout, whose folders pwu_lane and pwu_top lie in CORRELATION_SIGNOFF
+CORRELATION_SIGNOFF ?= build/signoff
+signoff_corner_slow := slow_1p08V_125C
+signoff_corner_fast := fast_1p32V_m40C
+
+correlation: correlation-lane correlation-top
+
+correlation-lane correlation-top: correlation-%: build/%/final.v
+	@rm -rf build/$*/correlation && mkdir -p build/$*/correlation
+	export CORRELATION_OUT=$(abspath build/$*/correlation); \
+	  $(call run_layout,$*,scripts/correlation_estimates.tcl,correlation_estimates,,slow typ fast)
+	for corner in slow fast; do \
+	  export CORRELATION_SPEF=build/$*/final_$$corner.spef CORRELATION_OUT=build/$*/correlation/flow_$$corner; \
+	  $(call run_layout,$*,scripts/correlation_timing.tcl,correlation_flow_$$corner,,$$corner) || exit 1; \
+	done
+	export CORRELATION_SPEF=$(CORRELATION_SIGNOFF)/pwu_$*/parasitics/$(signoff_corner_slow).spef \
+	  CORRELATION_OUT=build/$*/correlation/signoff_slow; \
+	  $(call run_layout,$*,scripts/correlation_timing.tcl,correlation_signoff_slow,,slow)
+	export CORRELATION_SPEF=$(CORRELATION_SIGNOFF)/pwu_$*/parasitics/$(signoff_corner_fast).spef \
+	  CORRELATION_OUT=build/$*/correlation/signoff_fast; \
+	  $(call run_layout,$*,scripts/correlation_timing.tcl,correlation_signoff_fast,,fast)
+	$(PYTHON) scripts/correlation.py --level $* --build build/$* --signoff $(CORRELATION_SIGNOFF)/pwu_$* \
+	  --work build/$*/correlation | tee build/$*/reports/correlation.rpt; test $${PIPESTATUS[0]} -eq 0
+
+# The lane's slow SPEF with the resistance factor of 1.17 that the flow once
+# used must fail
+correlation-broken: correlation-lane
+	sed -e 's/^\*R_UNIT 1 OHM/*R_UNIT 1.17 OHM/' build/lane/final_slow.spef > build/lane/correlation/broken_slow.spef
+	grep -q '^\*R_UNIT 1.17 OHM' build/lane/correlation/broken_slow.spef
+	@if $(PYTHON) scripts/correlation.py --level lane --build build/lane --signoff $(CORRELATION_SIGNOFF)/pwu_lane \
+	  --work build/lane/correlation --flow-spef slow=build/lane/correlation/broken_slow.spef; \
+	then echo "FAIL correlation accepted the SPEF with the old resistance factor"; exit 1; \
+	else echo "PASS correlation rejected the SPEF with the old resistance factor"; fi
+
 .PHONY: synth layout views check-floorplan early early-lane early-top signoff signoff-lane signoff-slack signoff-ir-split \
-        signoff-top signoff-lane-timing signoff-record signoff-top-drc-extra gds-same gds-same-broken
+        signoff-top signoff-lane-timing signoff-record signoff-top-drc-extra gds-same gds-same-broken \
+        correlation correlation-lane correlation-top correlation-broken
 
 # ----------------------------------------------------------------------------
 # Continuous integration
