@@ -745,6 +745,38 @@ Clock gates with a test enable (``sg13g2_slgcp_1``) gate the lane pipeline
 when no run is in flight, the SRAM ports when they are idle, and the APB
 register banks.
 
+9.1 Correlation with sign-off
+-----------------------------
+
+The layout flow repairs each level on its own wire estimates and extraction
+and reports its routed slack with the router's timer. Sign-off extracts and
+times the same layout again, one corner at a time. The flow's model is held
+to sign-off's by the bounds below, taken on the 100 worst setup endpoints at
+the slow corner and the 100 worst hold endpoints at the fast corner of each
+level, with the extraction compared net by net on nets of 20 fF and more.
+
+.. table:: Correlation bounds
+
+   ==========================================================  ================
+   Quantity                                                    Bound
+   ==========================================================  ================
+   flow's slack minus sign-off's, every endpoint               at most +20 ps
+   flow's slack minus sign-off's, register endpoints           at least -60 ps
+   extracted capacitance, median ratio to sign-off's           within 3%
+   extracted resistance, median ratio to sign-off's            within 2%
+   placed and global-route estimates, median ratios            within 25%
+   ==========================================================  ================
+
+An optimistic flow passes a layout that sign-off then fails, so the flow may
+read at most 20 ps more slack than sign-off, less than the 0.05 ns that the
+repairs keep in hand. A pessimistic flow costs only repair area. The router's
+timer reads up to 25 ps more delay than sign-off's on the same parasitics
+(R37), and 60 ps leaves room for that and for the rest of the extraction's
+spread. Output ports are held to the optimism bound alone, because the router's timer
+counts a port budget's reference register at its early clock arrival where
+sign-off counts its late one, which reads up to 0.08 ns lower on the lane's
+outputs (R37). R37 measured the flow within these bounds at both levels.
+
 10. Size
 ========
 
