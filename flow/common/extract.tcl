@@ -4,9 +4,9 @@
 
 # Factors of each corner against the nominal rules, those of sign-off's own
 # corner files. Sign-off scales capacitance alone and keeps the nominal
-# resistance. The router's nominal extraction reads the same nets as sign-off's
-# to 1% in capacitance and 0.5% in resistance (R37), so only the factors
-# differed, and a slow resistance of 1.17 times cost the lane 0.06 ns.
+# resistance. The router's nominal extraction reads every net's resistance as
+# sign-off's does to 0.5% (R37), and a slow factor of 1.17 had cost the lane
+# 0.06 ns.
 set wire_factors {
   slow  {1.00 1.12}
   typ   {1.00 1.00}
