@@ -34,6 +34,11 @@ views: views-lane
 
 check-floorplan: check-floorplan-lane check-floorplan-top
 
+# The top's placement repairs by net class, and its rows against the ceiling
+repairs-top: build/top/6_detail_place.odb
+	$(PYTHON) scripts/count_repairs.py build/top/5_scan_stitch.def build/top/6_detail_place.def \
+	  $(foreach f,$(top_lefs),--lef $(f)) --ceiling 70 --report build/top/reports/repairs.rpt
+
 # Sign-off's early run on the placed design of each level
 early-lane early-top: early-%: build/%/6_detail_place.odb
 	signoff run signoff/pwu_$*.toml --early build/$*/6_detail_place.def \
@@ -118,7 +123,7 @@ signoff-slack:
 signoff-ir-split:
 	python3 scripts/check_ir_split.py build/signoff/pwu_lane/report.json build/signoff/pwu_top/report.json
 
-.PHONY: synth layout views check-floorplan early early-lane early-top signoff signoff-lane signoff-slack signoff-ir-split \
+.PHONY: synth layout views check-floorplan repairs-top early early-lane early-top signoff signoff-lane signoff-slack signoff-ir-split \
         signoff-top signoff-lane-timing signoff-record signoff-top-drc-extra gds-same gds-same-broken
 
 # ----------------------------------------------------------------------------
