@@ -136,8 +136,16 @@ if {[info exists block_reset_pins]} {
   }
 }
 
-# Slew, load and fanout repair buffers scan_en, the resets and the long
-# chain wires, all of which reach thousands of pins
+# Constants, resets and scan enable, where a level plans them
+if {[info exists tie_group_span]} {
+  source $flow_dir/top/ties.tcl
+}
+if {[info exists tree_fanout]} {
+  source $flow_dir/top/buffer_trees.tcl
+}
+
+# Slew, load and fanout repair buffers the long chain wires and every
+# high-fanout net that no plan above took
 estimate_parasitics -placement
 repair_design
 

@@ -90,6 +90,20 @@ set capture_at_block_pins 1
 set block_reset_pins     {u_lane*/rst_n}
 set reset_buffer         sg13g2_buf_16
 
+# Constants are driven by a tie cell beside each group of close pins on one
+# instance. Left to repair, every SRAM pin got a tie of its own, 888 in all.
+set tie_group_span       20.0
+set tie_group_fanout     8
+
+# Resets and the scan enable are planned trees, one per region, the east
+# one fed along the middle channel. Left to repair, they took 1,155 buffers.
+set tree_fanout          8
+set tree_min_fanout      16
+set reset_tree_cells     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set scan_enable_tree_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
+set tree_repeater        sg13g2_buf_8
+set tree_repeater_spacing 300
+
 # Timing-driven placement repairs the top's long west-to-east nets while the
 # cells still sit in a heap, which took 40% more area and ended 3 ns worse
 set place_timing_driven  0
