@@ -121,7 +121,7 @@ $(eval $(call chain,top,2_scan_swap,1_floorplan,flow/common/scan_swap.tcl,flow/c
 $(eval $(call chain,top,3_pdn,2_scan_swap,flow/top/pdn.tcl,))
 $(eval $(call chain,top,4_global_place,3_pdn,flow/common/global_place.tcl,))
 $(eval $(call chain,top,5_scan_stitch,4_global_place,flow/common/scan_stitch.tcl,flow/common/scan.tcl))
-$(eval $(call chain,top,6_detail_place,5_scan_stitch,flow/common/detail_place.tcl,flow/top/ties.tcl flow/top/buffer_trees.tcl))
+$(eval $(call chain,top,6_detail_place,5_scan_stitch,flow/common/detail_place.tcl,flow/top/ties.tcl flow/top/buffer_trees.tcl flow/top/broadcast.tcl $(LAYOUT_HOOKS)))
 $(eval $(call stage,top,7_report,6_detail_place,flow/common/report.tcl,,build/top/reports/placement.rpt,build/top/6_detail_place.odb,))
 
 # ----------------------------------------------------------------------------

@@ -22,5 +22,18 @@ proc tool_step {step} {
       # capacitance than extraction; with the rules they foretell it
       set_extraction_rules_file $::platform_dir/rcx_patterns.rules
     }
+    broadcast_layers {
+      broadcast_routing $::broadcast $::broadcast_layers
+    }
   }
+}
+
+# Broadcast nets keep to the upper layers, and nets behind their repeaters
+# take the same range
+proc broadcast_routing {nets layers} {
+  set names {}
+  foreach net $nets {
+    lappend names [$net getName]
+  }
+  set_net_routing -layers $layers [get_nets $names]
 }
