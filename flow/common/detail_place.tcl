@@ -143,6 +143,9 @@ if {[info exists tie_group_span]} {
 if {[info exists tree_fanout]} {
   source $flow_dir/top/buffer_trees.tcl
 }
+if {[info exists broadcast_layers]} {
+  source $flow_dir/top/broadcast.tcl
+}
 
 # Slew, load and fanout repair buffers the long chain wires and every
 # high-fanout net that no plan above took

@@ -104,6 +104,13 @@ set scan_enable_tree_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
 set tree_repeater        sg13g2_buf_8
 set tree_repeater_spacing 300
 
+# The broadcast to the lanes climbs the die on the upper layers, one buffer
+# beside each register. Left to repair, each net got four repeaters, and
+# 158 repeaters piled at the lanes' middle left 459 tracks over.
+set broadcast_layers     Metal4-TopMetal1
+set broadcast_repeater   sg13g2_buf_8
+set broadcast_repeater_spacing 2000
+
 # Timing-driven placement repairs the top's long west-to-east nets while the
 # cells still sit in a heap, which took 40% more area and ended 3 ns worse
 set place_timing_driven  0

@@ -29,7 +29,12 @@ set diodes       {}
 proc add_diode {net x y} {
   set index [llength $::diodes]
   set diode [odb::dbInst_create $::block $::diode_master lane_diode_$index]
+
+  # Planned nets are dont_touch, which also bars a new connection
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   lappend ::diodes $diode
