@@ -6,6 +6,20 @@ source [file join [file dirname [info script]] load.tcl]
 
 open_stage 5_scan_stitch
 
+# Standard cell area, logged after each step that adds cells
+proc log_cell_area {step} {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match CORE* [$master getType]]} {
+      set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
+  }
+  puts [format "cell area after %-20s %9.0f um2" $step $area]
+}
+log_cell_area placement
+
 # Partial blockages steer global placement only. The legalizer reads them
 # as full ones, so they are removed before it.
 foreach blockage [[ord::get_db_block] getBlockages] {
@@ -81,6 +95,7 @@ if {$capture_at_block_pins} {
 # it a lane input shows the top its whole internal net (0.22 pF), and four
 # lanes on one broadcast wire take hundreds of repeaters.
 buffer_ports -inputs -outputs
+log_cell_area "port buffers"
 
 # The reset pins of hardened blocks keep the synchronizer's own net, and
 # every other load of that net moves behind a buffer. Left among the
@@ -146,17 +161,20 @@ if {[info exists tree_fanout]} {
 if {[info exists broadcast_layers]} {
   source $flow_dir/top/broadcast.tcl
 }
+log_cell_area "planned nets"
 
 # Slew, load and fanout repair buffers the long chain wires and every
 # high-fanout net that no plan above took
 estimate_parasitics -placement
 repair_design
+log_cell_area "design repair"
 
 # Setup repair on ideal clocks, so that the report shows what placement
 # leaves to the logic rather than to missing buffers
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+log_cell_area "timing repair"
 
 detailed_placement
 optimize_mirroring

@@ -92,7 +92,7 @@ set reset_buffer         sg13g2_buf_16
 
 # Constants are driven by a tie cell beside each group of close pins on one
 # instance. Left to repair, every SRAM pin got a tie of its own, 888 in all.
-set tie_group_span       20.0
+set tie_group_span       50.0
 set tie_group_fanout     8
 
 # Resets and the scan enable are planned trees, one per region, the east
