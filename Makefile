@@ -39,6 +39,23 @@ repairs-top: build/top/6_detail_place.odb
 	$(PYTHON) scripts/count_repairs.py build/top/5_scan_stitch.def build/top/6_detail_place.def \
 	  $(foreach f,$(top_lefs),--lef $(f)) --ceiling 70 --report build/top/reports/repairs.rpt
 
+# The routed top's scan enable tree timed in shift, for each clock at the
+# slow and fast corners
+scan-enable-top: build/top/final.v
+	set -o pipefail; for corner in slow fast; do for clock in clk pclk; do \
+	  SCAN_CORNER=$$corner SCAN_CLOCK=$$clock $(FLAT_TOOL) -no_init -no_splash -exit \
+	    scripts/scan_enable_timing.tcl | grep '^scan enable' || exit 1; \
+	done; done
+
+# The same with a 9 ns shift clock, which must fail
+scan-enable-top-broken: build/top/final.v
+	@mkdir -p build/checks
+	sed -e 's/-period 40.00/-period 9.00/' \
+	  -e 's#\[file join \[file dirname \[info script\]\] pwu_top.ports.sdc\]#$(CURDIR)/constraints/pwu_top.ports.sdc#' \
+	  constraints/pwu_top.shift.sdc > build/checks/shift_9ns.sdc
+	! SCAN_SDC=build/checks/shift_9ns.sdc SCAN_CORNER=slow SCAN_CLOCK=clk $(FLAT_TOOL) -no_init \
+	  -no_splash -exit scripts/scan_enable_timing.tcl
+
 # Sign-off's early run on the placed design of each level
 early-lane early-top: early-%: build/%/6_detail_place.odb
 	signoff run signoff/pwu_$*.toml --early build/$*/6_detail_place.def \
@@ -123,7 +140,7 @@ signoff-slack:
 signoff-ir-split:
 	python3 scripts/check_ir_split.py build/signoff/pwu_lane/report.json build/signoff/pwu_top/report.json
 
-.PHONY: synth layout views check-floorplan repairs-top early early-lane early-top signoff signoff-lane signoff-slack signoff-ir-split \
+.PHONY: synth layout views check-floorplan repairs-top scan-enable-top scan-enable-top-broken early early-lane early-top signoff signoff-lane signoff-slack signoff-ir-split \
         signoff-top signoff-lane-timing signoff-record signoff-top-drc-extra gds-same gds-same-broken
 
 # ----------------------------------------------------------------------------
