@@ -129,7 +129,7 @@ changes wait until it runs again.
 The block's port budgets count from the mean arrival of each clock at the
 block's registers (interface description, section 11), so the chip's timing
 should take that arrival as the block's clock latency. The clock report of
-the routed top in R32 (``build/top/reports/final_clock_arrivals.rpt``)
+the routed top in R39 (``build/top/reports/final_clock_arrivals.rpt``)
 gives the arrival at the registers on the block's port paths for each
 corner, as below.
 
@@ -138,27 +138,32 @@ corner, as below.
    =====  ======  =========  =====  =====  =====
    Clock  Corner  Registers  Mean   Min    Max
    =====  ======  =========  =====  =====  =====
-   clk    slow    714        2.631  2.434  2.760
-   clk    typ     714        1.637  1.509  1.716
-   clk    fast    714        1.065  0.985  1.110
-   pclk   slow    77         0.659  0.639  0.684
-   pclk   typ     77         0.418  0.402  0.434
-   pclk   fast    77         0.280  0.269  0.292
+   clk    slow    714        2.629  2.479  2.739
+   clk    typ     714        1.637  1.551  1.701
+   clk    fast    714        1.064  1.019  1.099
+   pclk   slow    77         0.660  0.637  0.684
+   pclk   typ     77         0.418  0.399  0.438
+   pclk   fast    77         0.280  0.267  0.293
    =====  ======  =========  =====  =====  =====
 
-The same report gives ``clk`` at the lanes' clock pins 0.769 to 0.776 ns
-after the port at the slow corner, 0.481 to 0.485 ns at the typical corner
-and 0.315 to 0.320 ns at the fast corner. The lane's own tree adds a mean of
-1.571, 0.991 and 0.652 ns (``build/lane/reports/final_clocks.rpt``), so in
-R32 the lanes' registers are clocked 0.28 to 0.29 ns before the mean of the
-top's port registers at the slow corner, 0.16 to 0.17 ns at the typical
-corner and 0.09 to 0.10 ns at the fast corner. The top's Liberty views carry
-the insertion as the minimum and maximum clock tree path of ``clk`` and
-``pclk``. Sign-off's timing, on its own parasitics, gives a mean ``clk``
-arrival of 2.299, 1.440 and 0.962 ns at the slow, typical and fast corners,
-against which its clocks check measures the same 714 port registers, and
-0.606, 0.384 and 0.259 ns for ``pclk`` (``build/signoff/pwu_top/report.json``
-in R32). Its ``clk`` figures lie 0.33, 0.20 and 0.10 ns below the layout's.
+The tree builder balances each lane by the latest register of its timing
+view, while the lane budgets count from the mean of the lane's registers,
+which the routed lane clocks 1.44, 0.91 and 0.60 ns after its clock pin at
+the slow, typical and fast corners (R39). The top's clock tree stage
+therefore delays each lane's clock pin by one or two buffers, until the top's
+registers of that lane's run credit and runs are clocked just after the
+lane's mean. In R39 they lie 0.07 to 0.17 ns after it at the slow corner,
+where they lay 0.29 to 0.44 ns after it before (run record R39). The same
+report gives ``clk`` at the lanes' clock pins 0.927 to 1.106 ns after the
+port at the slow corner, 0.579 to 0.701 ns at the typical corner and 0.383
+to 0.469 ns at the fast corner, ``u_lane0`` and ``u_lane1`` with two buffers
+and the others with one. The top's Liberty views carry the insertion as the
+minimum and maximum clock tree path of ``clk`` and ``pclk``. Sign-off's
+timing, on its own parasitics, gives a mean ``clk`` arrival of 2.304, 1.451
+and 0.975 ns at the slow, typical and fast corners, against which its clocks
+check measures the same 714 port registers, and 0.605, 0.383 and 0.258 ns
+for ``pclk`` (``build/signoff/pwu_top/report.json`` in R39). Its ``clk``
+figures lie 0.33, 0.19 and 0.09 ns below the layout's.
 
 3.3 Synchronizers
 -----------------
@@ -685,7 +690,8 @@ corner, where the layout's reserve on lane inputs allows 0.24 ns, and a
 trial that delayed the lanes' clock pins moved the misses to the run
 outputs. The paths themselves meet timing with room to spare, the worst
 crossing setup slack of the slow corner being 0.978 ns at
-``u_lane1/run_credit``.
+``u_lane1/run_credit``. The lane clock pins are balanced against the lanes'
+mean since R39, which closes these misses (section 12.4).
 
 On sign-off's parasitics the same netlists keep every budget, and the
 sessions reached the figures below.
@@ -836,6 +842,51 @@ below.
    ``scan_out``  typ     0 to 10       7.918 / 0.024  8.556 / 0.119  8.655 / 0.494  8.788 / 0.578
    ``scan_out``  fast    0 to 10       7.955 / 0.036  8.320 / 0.094  8.391 / 0.337  8.530 / 0.391
    ============  ======  ============  =============  =============  =============  =============
+
+12.4 Lane clock pins balanced, R39
+----------------------------------
+
+In R39 the top's clock tree stage delays each lane's clock pin as section 3.2
+describes, and both flat runs of the routed layout miss no budget in any
+session. On the flow's parasitics the sessions reached the figures below.
+
+.. table:: Flat timing on the flow's parasitics, R39
+
+   =====  ======  ==========  =========  ===================  ==================  =============
+   Mode   Corner  Setup (ns)  Hold (ns)  Crossing setup (ns)  Crossing hold (ns)  Budget misses
+   =====  ======  ==========  =========  ===================  ==================  =============
+   func   slow    +0.023      +0.227     +0.885               +0.785              0
+   func   typ     +1.073      +0.124     +2.745               +0.440              0
+   func   fast    +1.633      +0.064     +3.685               +0.241              0
+   shift  slow    +0.605      +0.227     +27.436              +0.785              0
+   shift  typ     +2.998      +0.124     +29.295              +0.440              0
+   shift  fast    +4.331      +0.064     +30.235              +0.241              0
+   =====  ======  ==========  =========  ===================  ==================  =============
+
+On sign-off's parasitics, with the lane's extraction of R36 (its layout is
+unchanged), the sessions reached the figures below.
+
+.. table:: Flat timing on sign-off's parasitics, R39
+
+   =====  ======  ==========  =========  ===================  ==================  =============
+   Mode   Corner  Setup (ns)  Hold (ns)  Crossing setup (ns)  Crossing hold (ns)  Budget misses
+   =====  ======  ==========  =========  ===================  ==================  =============
+   func   slow    +0.071      +0.202     +0.947               +0.761              0
+   func   typ     +1.053      +0.113     +2.760               +0.406              0
+   func   fast    +1.604      +0.050     +3.572               +0.211              0
+   shift  slow    +0.584      +0.202     +27.497              +0.761              0
+   shift  typ     +2.984      +0.113     +29.310              +0.406              0
+   shift  fast    +4.303      +0.050     +30.122              +0.211              0
+   =====  ======  ==========  =========  ===================  ==================  =============
+
+The former misses now keep their bounds with room: the run credit of
+``u_lane0`` and ``u_lane1`` arrives at 0.679 and 0.666 ns against 1.0 ns at
+the slow corner, and ``u_lane0``'s ``scan_out`` leaves 0.222 ns against an
+early bound of 0 at the typical corner, on the flow's parasitics. The least
+margins are now at the east edge on sign-off's parasitics: ``run_data`` of
+``u_lane1`` takes 1.236 of its 1.3 ns at the slow corner, and the run credit
+reaches ``u_lane1`` 0.036 ns after its mean at the fast corner. The figures
+of each instance in section 12.3 are those of R32.
 
 13. Hand-off views
 ==================
