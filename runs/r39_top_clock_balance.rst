@@ -12,8 +12,8 @@ R39 Top clock balanced against the lanes' mean
 The lane budgets count from the mean clock arrival at a lane's registers,
 and the top's tree is meant to clock its own registers at that mean, within
 the 0.15 ns of skew that the budgets allow. The tree builder, however,
-balances each lane by the latest register of the lane's timing view. Its
-log for the release layout gives the lanes' pins at 0.70 ns and the top's
+balances each lane by the latest register of the lane's timing view. Its log
+for the release layout (R36) gives the lanes' pins at 0.70 ns and the top's
 registers up to 2.38 ns with 67 ps of skew, so it counted about 1.6 ns into
 each lane, the view's maximum clock tree path at the slow corner (1.59 to
 1.68 ns for input slews up to 0.17 ns). On the routed lane the mean of the
