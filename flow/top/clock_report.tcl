@@ -46,6 +46,28 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Midway between early and late arrival of the rising edge at a pin
+proc mid_arrival {pin corner} {
+  lassign [rise_arrival $pin $corner] clock early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Mean arrival over the top's registers that launch a lane's run credit and
+# capture its runs
+proc run_register_mean {lane corner} {
+  set ends [concat \
+    [get_fanin -to [get_pins $lane/run_credit] -startpoints_only -flat] \
+    [get_fanout -from [get_pins "$lane/run_valid $lane/run_first $lane/run_data*"] \
+      -endpoints_only -flat]]
+  set times {}
+  foreach pin $ends {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+      lappend times [mid_arrival $clock_pin $corner]
+    }
+  }
+  return [mean $times]
+}
+
 # Insertion delay and spread at the port registers of each clock and
 # corner, then the lanes' and strip SRAMs' clock pins against that mean
 proc report_clock_arrivals {path} {
@@ -93,6 +115,22 @@ proc report_clock_arrivals {path} {
       set late [lindex $arrival 2]
       puts $report [format "%-36s %-6s %8.3f %8.3f" [get_full_name $pin] $corner $late \
         [expr {$::port_clock_mean(clk,$corner) - $late}]]
+    }
+  }
+
+  # Each lane's mean from its pin and its own tree, against the top's
+  # registers of its run credit and runs
+  puts $report ""
+  puts $report [format "%-8s %-6s %8s %9s %8s %10s" lane corner pin lane_mean runs runs_after]
+  foreach lane_instance [get_cells -filter "ref_name == pwu_lane" *] {
+    set lane [get_full_name $lane_instance]
+    foreach scene [sta::scenes] {
+      set corner [$scene name]
+      set pin_arrival [mid_arrival [get_pins $lane/clk] $corner]
+      set lane_mean [expr {$pin_arrival + [dict get $::lane_mean_insertion $corner]}]
+      set runs [run_register_mean $lane $corner]
+      puts $report [format "%-8s %-6s %8.3f %9.3f %8.3f %10.3f" $lane $corner $pin_arrival \
+        $lane_mean $runs [expr {$runs - $lane_mean}]]
     }
   }
   close $report

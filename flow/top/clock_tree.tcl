@@ -166,42 +166,13 @@ close $report
 # Lane clock pins
 # ----------------------------------------------------------------------------
 
-# Midway between early and late arrival at a pin at the slow corner
-proc slow_arrival {pin} {
-  lassign [rise_arrival $pin slow] clock early late
-  return [expr {($early + $late) / 2.0}]
-}
-
-# Mean arrival over the top's registers that launch a lane's run credit and
-# capture its runs
-proc run_register_mean {lane} {
-  set ends [concat \
-    [get_fanin -to [get_pins $lane/run_credit] -startpoints_only -flat] \
-    [get_fanout -from [get_pins "$lane/run_valid $lane/run_first $lane/run_data*"] \
-      -endpoints_only -flat]]
-  set times {}
-  foreach pin $ends {
-    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
-      lappend times [slow_arrival $clock_pin]
-    }
-  }
-  return [mean $times]
-}
-
 # The builder balances each lane by the latest register in its timing view,
 # while the lane budgets count from the mean of the lane's registers. That
 # left the east registers of each lane's run credit and runs 0.29 to 0.44 ns
 # after the lane's mean at the slow corner (R39), where the budgets allow
-# 0.15 ns.
-# Each lane's clk pin is therefore delayed, to the nearest buffer, until
-# those registers lie lane_run_offset after its mean. The routed lane clocks
-# its registers a mean of 1.44 ns after the pin at the slow corner. The
-# offset is the budgets' 0.15 ns plus about 0.2 ns by which the estimates
-# here read the east registers later against the lane pins than the routed
-# tree does.
-set lane_mean_insertion 1.44
-set lane_run_offset     0.30
-set lane_delay_buffer   sg13g2_buf_4
+# 0.15 ns. Each lane's clk pin is therefore delayed, to the nearest buffer,
+# until those registers lie lane_run_offset after its mean.
+set lane_insertion [dict get $lane_mean_insertion slow]
 
 set lane_delay_cells {}
 set lane_report [open $build_dir/reports/lane_clocks.rpt w]
@@ -209,26 +180,26 @@ puts $lane_report [format "%-14s %8s %8s %8s %8s %7s" pin before after target ru
 foreach lane_instance [get_cells -filter "ref_name == pwu_lane" *] {
   set lane     [get_full_name $lane_instance]
   set lane_pin [get_pins $lane/clk]
-  set runs     [run_register_mean $lane]
-  set target   [expr {$runs - $lane_run_offset - $lane_mean_insertion}]
-  set before   [slow_arrival $lane_pin]
+  set runs     [run_register_mean $lane slow]
+  set target   [expr {$runs - $lane_run_offset - $lane_insertion}]
+  set before   [mid_arrival $lane_pin slow]
   set name     ${lane}_clk_delay
 
   set count 0
   set step  0.0
-  while {$target - [slow_arrival $lane_pin] > $step / 2.0} {
+  while {$target - [mid_arrival $lane_pin slow] > $step / 2.0} {
     if {[incr count] > 20} {
       error "$lane: clk pin still early after 20 delay buffers"
     }
-    set start  [slow_arrival $lane_pin]
+    set start  [mid_arrival $lane_pin slow]
     set buffer [insert_buffer -load_pins $lane_pin -buffer_cell $lane_delay_buffer \
       -buffer_name $name -net_name $name]
     lappend lane_delay_cells [$buffer getName]
     estimate_parasitics -placement
-    set step [expr {[slow_arrival $lane_pin] - $start}]
+    set step [expr {[mid_arrival $lane_pin slow] - $start}]
   }
   puts $lane_report [format "%-14s %8.3f %8.3f %8.3f %8.3f %7d" [get_full_name $lane_pin] $before \
-    [slow_arrival $lane_pin] $target $runs $count]
+    [mid_arrival $lane_pin slow] $target $runs $count]
 }
 close $lane_report
 
