@@ -51,12 +51,13 @@ port on the south edge is the shortest of the lanes' scan paths.
 After the tree is built and the strip SRAM gates have joined it, the top's
 clock tree stage delays each lane's ``clk`` pin by ``sg13g2_buf_4`` cells,
 to the nearest buffer, until the top registers that launch its run credit
-and capture its runs lie 0.30 ns after the lane's mean (commit 990ba8d).
-The stage finds these registers from the fanin of ``run_credit`` and the
-fanout of the run outputs, and takes the lane's mean as the pin's arrival
-plus 1.44 ns. The 0.30 ns is the budgets' 0.15 ns plus about 0.2 ns by which
-the estimates at that stage read the east registers later against the lane
-pins than the routed tree does. The stage writes
+and capture its runs lie 0.30 ns after the lane's mean (commits 990ba8d and
+376614e). The stage finds these registers from the fanin of ``run_credit``
+and the fanout of the run outputs, and takes the lane's mean as the pin's
+arrival plus 1.44 ns. The 0.30 ns is the budgets' 0.15 ns plus about 0.2 ns
+by which the estimates at that stage read the east registers later against
+the lane pins than the routed tree does. The settings are in the clock tree
+part of the top's configuration. The stage writes
 ``build/top/reports/lane_clocks.rpt``, in ns at the slow corner:
 
 .. code-block:: text
@@ -69,9 +70,23 @@ pins than the routed tree does. The stage writes
 
 On the routed top the lanes' pins are clocked 0.93 to 1.11 ns after the port
 at the slow corner, against 0.77 ns before, and the top's port registers
-keep their mean of 2.629 ns (2.631 ns before). The stage stops with an
-error when 20 buffers leave a pin early. It was seen to stop so once, on a
-copy of the stage given a lane mean of -5.00 ns.
+keep their mean of 2.629 ns (2.631 ns before). The routed clock report
+(``build/top/reports/final_clock_arrivals.rpt``) now ends with each lane's
+mean against its run registers, which lie after it as below.
+
+.. table:: Run registers after each lane's mean, routed clock report, R39
+
+   =======  =======  =======  =======  =======
+   Corner   lane 0   lane 1   lane 2   lane 3
+   =======  =======  =======  =======  =======
+   slow     +0.132   +0.094   +0.183   +0.136
+   typ      +0.056   +0.026   +0.096   +0.064
+   fast     +0.010   -0.010   +0.046   +0.026
+   =======  =======  =======  =======  =======
+
+The stage stops with an error when 20 buffers leave a pin early. It was
+seen to stop so once, on a copy of the stage given a lane mean insertion
+of -5.00 ns.
 
 3. Results
 ==========
