@@ -162,9 +162,55 @@ foreach gate $strip_gates {
 }
 close $report
 
+# ----------------------------------------------------------------------------
+# Lane clock pins
+# ----------------------------------------------------------------------------
+
+# The builder balances each lane by the latest register in its timing view,
+# while the lane budgets count from the mean of the lane's registers. That
+# left the east registers of each lane's run credit and runs 0.29 to 0.44 ns
+# after the lane's mean at the slow corner (R39), where the budgets allow
+# 0.15 ns. Each lane's clk pin is therefore delayed, to the nearest buffer,
+# until those registers lie lane_run_offset after its mean.
+set lane_insertion [dict get $lane_mean_insertion slow]
+
+set lane_delay_cells {}
+set lane_report [open $build_dir/reports/lane_clocks.rpt w]
+puts $lane_report [format "%-14s %8s %8s %8s %8s %7s" pin before after target runs buffers]
+foreach lane_instance [get_cells -filter "ref_name == pwu_lane" *] {
+  set lane     [get_full_name $lane_instance]
+  set lane_pin [get_pins $lane/clk]
+  set runs     [run_register_mean $lane slow]
+  set target   [expr {$runs - $lane_run_offset - $lane_insertion}]
+  set before   [mid_arrival $lane_pin slow]
+  set name     ${lane}_clk_delay
+
+  set count 0
+  set step  0.0
+  while {$target - [mid_arrival $lane_pin slow] > $step / 2.0} {
+    if {[incr count] > 20} {
+      error "$lane: clk pin still early after 20 delay buffers"
+    }
+    set start  [mid_arrival $lane_pin slow]
+    set buffer [insert_buffer -load_pins $lane_pin -buffer_cell $lane_delay_buffer \
+      -buffer_name $name -net_name $name]
+    lappend lane_delay_cells [$buffer getName]
+    estimate_parasitics -placement
+    set step [expr {[mid_arrival $lane_pin slow] - $start}]
+  }
+  puts $lane_report [format "%-14s %8.3f %8.3f %8.3f %8.3f %7d" [get_full_name $lane_pin] $before \
+    [mid_arrival $lane_pin slow] $target $runs $count]
+}
+close $lane_report
+
 # The joined nets are kept out of the repairs, which would balance the
 # SRAMs back to the registers
 set_dont_touch [get_nets [lsort -unique $early_nets]]
+
+# The lane delay buffers likewise
+if {[llength $lane_delay_cells]} {
+  set_dont_touch [get_cells $lane_delay_cells]
+}
 
 detailed_placement
 estimate_parasitics -placement
