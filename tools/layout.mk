@@ -80,7 +80,7 @@ $(eval $(call chain,lane,2_scan_swap,1_floorplan,flow/common/scan_swap.tcl,flow/
 $(eval $(call chain,lane,3_pdn,2_scan_swap,flow/lane/pdn.tcl,))
 $(eval $(call chain,lane,4_global_place,3_pdn,flow/common/global_place.tcl,))
 $(eval $(call chain,lane,5_scan_stitch,4_global_place,flow/common/scan_stitch.tcl,flow/common/scan.tcl))
-$(eval $(call chain,lane,6_detail_place,5_scan_stitch,flow/common/detail_place.tcl,))
+$(eval $(call chain,lane,6_detail_place,5_scan_stitch,flow/common/detail_place.tcl,$(LAYOUT_HOOKS)))
 $(eval $(call stage,lane,7_report,6_detail_place,flow/common/report.tcl,,build/lane/reports/placement.rpt,build/lane/6_detail_place.odb,))
 # Stages after placement, timed at the slow and fast corners together
 routed_inputs  := flow/common/load_corners.tcl flow/common/summary.tcl $(LAYOUT_HOOKS)

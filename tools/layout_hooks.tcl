@@ -8,6 +8,14 @@ proc tool_options {step} {
     cts {
       return [list -max_skew $::cts_max_skew]
     }
+    place_setup {
+      # Only the cells of failing paths, each change timed; without it the
+      # repair before routing sizes every cell of the design together
+      if {[info exists ::place_setup_local] && $::place_setup_local} {
+        return {-few_cells}
+      }
+      return {}
+    }
     default {
       return {}
     }
