@@ -4,6 +4,15 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
+proc tool_options {step} {
+  return {}
+}
+proc tool_step {step} {
+}
+if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
+  source $::env(FLOW_TOOL_HOOKS)
+}
+
 open_stage 5_scan_stitch
 
 # Standard cell area, logged after each step that adds cells
@@ -173,7 +182,14 @@ log_cell_area "design repair"
 # leaves to the logic rather than to missing buffers
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+
+# The strip SRAMs join the tree early (strip_clock_early), so setup repair on
+# ideal clocks sees them with that lead; without it, the repair upsized every
+# strip readout path for a miss that the tree removes
+if {[info exists strip_clock_early]} {
+  set_clock_latency [expr {-$strip_clock_early}] [get_pins -hierarchical $strip_sram_clock_pins]
+}
+repair_timing -setup {*}[tool_options place_setup]
 log_cell_area "timing repair"
 
 detailed_placement

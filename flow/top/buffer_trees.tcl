@@ -215,6 +215,42 @@ foreach entry $planned {
   lappend tree_nets $net
 }
 
+# Logic nets of high fanout (enables and selects) get a tree over their own
+# loads. Left to slew repair, the pose commit enable of 511 loads became a
+# chain of 20 buffers and 6.7 ns, which setup repair then rebuilt cell by cell.
+# These trees stay open to sizing by the repairs that follow.
+set logic_trees 0
+set logic_buffers [llength $tree_cells]
+set logic_nets    [llength $tree_nets]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch] || $net in $tree_nets} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set loads {}
+  set blocked 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set blocked 1
+      }
+      lappend loads [load_site $iterm]
+    }
+  }
+  if {$blocked || [llength $loads] <= $logic_tree_min_fanout} {
+    continue
+  }
+  set roots [build_tree logic_tree_$logic_trees $net $loads $logic_tree_cells $tree_fanout]
+  incr logic_trees
+}
+puts "planned logic trees: $logic_trees, buffers: [expr {[llength $tree_cells] - $logic_buffers}]"
+set logic_cells [lrange $tree_cells $logic_buffers end]
+set tree_cells  [lrange $tree_cells 0 [expr {$logic_buffers - 1}]]
+set tree_nets   [lrange $tree_nets 0 [expr {$logic_nets - 1}]]
+
 # The trees are finished: later fanout, slew and timing repairs leave them
 foreach net $tree_nets {
   $net setDoNotTouch 1

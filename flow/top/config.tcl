@@ -104,6 +104,11 @@ set scan_enable_tree_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
 set tree_repeater        sg13g2_buf_8
 set tree_repeater_spacing 300
 
+# Logic nets of over 32 loads (enables and selects) get a tree over their
+# own loads, which later repairs may size
+set logic_tree_min_fanout 32
+set logic_tree_cells     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
 # The broadcast to the lanes climbs the die on the upper layers, one buffer
 # beside each register. Left to repair, each net got four repeaters, and
 # 158 repeaters piled at the lanes' middle left 459 tracks over.
@@ -114,6 +119,11 @@ set broadcast_repeater_spacing 2000
 # Timing-driven placement repairs the top's long west-to-east nets while the
 # cells still sit in a heap, which took 40% more area and ended 3 ns worse
 set place_timing_driven  0
+
+# Setup repair on the placement changes only the cells of failing paths. Left
+# to size every cell together, it added 16,547 um2 for 26 failing endpoints
+# (R40).
+set place_setup_local    1
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -128,6 +138,7 @@ set cts_max_skew         0.15
 # clock gates join the tree this far ahead of the readout registers
 set strip_clock_gates    {u_strip_buf*.u_ram_*.u_gate.u_cell}
 set strip_clock_early    0.40
+set strip_sram_clock_pins {u_strip_buf*.u_ram_*.u_macro/A_CLK}
 
 # The routed lane clocks its registers a mean of lane_mean_insertion after
 # its clk pin (R39). Each lane's pin is delayed until the top's registers of
