@@ -121,7 +121,7 @@ set broadcast_repeater_spacing 2000
 set place_timing_driven  0
 
 # Setup repair on the placement changes only the cells of failing paths. Left
-# to size every cell together, it added 16,547 um2 for 26 failing endpoints
+# to size every cell together, it added 16,678 um2 for 26 failing endpoints
 # (R40).
 set place_setup_local    1
 
