@@ -731,6 +731,43 @@ the top's power, joined to the lanes' TopMetal1 pins. The 3% static IR drop
 is shared as 2.0% inside a lane and 1.0% at the top. R32 measured 0.164% on
 the lane's ``VDD`` and 0.311% on the top's, 0.475% together.
 
+8.1 Broadcast repeaters
+-----------------------
+
+Every broadcast net runs from its register in the west region to the west
+pins of the four lanes, and is routed on Metal4 to TopMetal1, the upright
+layers of the top's signals. The repeater spacing is the delay-optimal one of
+a repeated line, sqrt(2 R0 C0 / (r c)), where R0 C0 is 4.86 ps for
+``sg13g2_buf_8`` at the slow corner (0.608 kOhm from its delay table and
+8.0 fF of input) and r and c are the wire values of the slow corner. These
+are the platform's values with resistance raised by 15% and capacitance by
+20%, and for TopMetal1, which the platform's values leave out, the LEF's
+sheet values over its 1.64 um width. The spacing of each layer is given
+below.
+
+.. table:: Repeater spacing at the slow corner
+
+   ==========================  ==========  =========  ============
+   Wire                        r (ohm/um)  c (fF/um)  Spacing (um)
+   ==========================  ==========  =========  ============
+   Metal4                      0.726       0.200      259
+   Metal5                      0.787       0.103      347
+   TopMetal1                   0.0147      0.133      2,229
+   repair estimate, any layer  2.384       0.208      140
+   ==========================  ==========  =========  ============
+
+On TopMetal1 the spacing is longer than the way from any broadcast register
+to the farthest lane pin, so each broadcast net has one ``sg13g2_buf_8``
+beside its register, and the layout stops if a net reaches further than
+2,000 um. The west region has about 50 TopMetal1 tracks for 158 broadcast
+nets, however, and in R38 the router laid 65% of their wire on Metal4, 29%
+on Metal5 and 6% on TopMetal1. A net that climbs the 1,327 um from the pin
+of ``u_lane0`` to that of ``u_lane3`` on Metal4 would want five repeaters.
+
+The trunks of the reset and scan-enable trees run east along the middle
+channel with an ``sg13g2_buf_8`` every 300 um, about twice the spacing of
+the repair estimate and under that of Metal5.
+
 9. Clock tree and clock gating
 ==============================
 
