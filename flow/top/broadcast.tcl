@@ -2,6 +2,7 @@
 # broadcast.tcl    broadcast nets to the lanes on the upper layers
 # ----------------------------------------------------------------------------
 
+# Steps that only the installed router takes come from its own hook file
 proc tool_step {step} {
 }
 if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
@@ -35,8 +36,8 @@ proc broadcast_nets {} {
 }
 
 # One repeater for each net, beside its register, drives the lane pins. The
-# spacing that the wire values of the upper layers allow is longer than the
-# way from any register to the farthest lane pin.
+# spacing that TopMetal1's wire values allow is longer than the way from any
+# register to the farthest lane pin.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set cell  [[ord::get_db] findMaster $broadcast_repeater]
