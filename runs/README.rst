@@ -14,14 +14,17 @@ corner for setup and the fast corner for hold, with 5% OCV and 0.2 ns setup
 uncertainty. Placement figures use ideal clocks and estimated wires, and
 routed figures use extracted parasitics. Area is the die (lane, top) or the
 standard cells (synthesis). A row for both levels gives the top's figures,
-and those of R28, R31, R32, R33 and R36 are sign-off's. R24 is placed WNS on ideal
+and those of R28, R31, R32, R33, R36, R37, R41 and R42 are sign-off's. R24 is placed WNS on ideal
 clocks, R26 ran on the scripts of its own record applied to commit 1152006
 and was not adopted. R29's timing comes from a run of its global route
 stage with the stop on overflow turned into a message, and its overflow is
 the tracks over the reserve in the three final routes. R31 signed off the
 development build of commit e13fcda, with the lane judged on the identical
 lane GDS of commit c0c9979. R34 ran sign-off's mutant proofs alone, and R35
-its DRC alone, with the kit's extra rules, on the GDS of R33.
+its DRC alone, with the kit's extra rules, on the GDS of R33. R37 ran
+sign-off's timing groups alone on the layouts of the correlated model, and
+R38 to R40 give the flow's final report of the top. R41 signed off the
+development build of commit 9595afa with ``--record``.
 
 .. table:: Runs
 
@@ -53,6 +56,12 @@ its DRC alone, with the kit's extra rules, on the GDS of R33.
    R34  top    mutant proofs         n/a       n/a       n/a     n/a          n/a  n/a                 322a0b0
    R35  top    DRC, extra rules      n/a       n/a       n/a     n/a          0    5.859 mm2           7885e1a
    R36  both   sign-off (whole)      +0.191    0         +0.071  0            0    5.859 mm2           e17ecf3
+   R37  both   sign-off timing       +0.133    0         +0.092  0            n/a  5.859 mm2           7e85c34
+   R38  top    detailed route, 64%   +0.115    0         +0.068  0            0    5.859 mm2           f5d8262
+   R39  top    detailed route, 64%   +0.087    0         +0.056  0            0    5.859 mm2           990ba8d
+   R40  top    detailed route, 64%   +0.082    0         +0.118  0            0    5.859 mm2           9595afa
+   R41  both   sign-off (whole)      +0.118    0         +0.113  0            0    5.859 mm2           9595afa
+   R42  both   sign-off (whole)      +0.118    0         +0.113  0            0    5.859 mm2           2df24f0
    ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
 
 2. Records of the project's own checks
@@ -69,10 +78,10 @@ of the coefficient beats). Each has a section on R32. The record "Proofs of
 the surviving mutants", made after R33, holds the equivalence proofs of four
 mutants that sign-off's mutant check leaves undecided.
 ``signoff.csv`` holds the figures that sign-off recorded for each level in
-R31, which R32 and R33 matched at both levels. ``pwu_lane_placed.png`` and
-``pwu_top_placed.png`` are the placed layout pictures of R32 and R33 (made by
-``make layout``, the same in both), and ``pwu_top_routed.png`` is the routed
-top of R33 (``make runs/pwu_top_routed.png``).
+R41, which R42 matched at both levels. ``pwu_lane_placed.png``,
+``pwu_top_placed.png`` and ``pwu_top_routed.png`` are pictures of the
+layouts of R41 and R42, which are the same (made by ``make layout`` and
+``make runs/pwu_top_routed.png``).
 
 Each of the project's own checks was seen to fail once on a bad input: the
 floorplan check on a crowded floorplan and on a turned SRAM, the scan flush
@@ -86,5 +95,10 @@ views check on broken copies of the views (``make views-check-broken``), the
 reset runs on the routed netlists on a seeded fault (``make
 gatesim-final-broken``), the proof on two seeded faults (``make
 formal-broken``), the mutant proofs and the proofs of their assumptions on
-seeded copies (``make formal-mutants-broken``), and the ECO stage on a
-trial that left router violations over placed obstructions.
+seeded copies (``make formal-mutants-broken``), the ECO stage on a
+trial that left router violations over placed obstructions, the correlation
+check on a lane SPEF with the former resistance factor of 1.17 (``make
+correlation-broken``, R37), the repair count on the release 1.2 layout at
+77.8% (R38), the scan enable timing with a 9 ns shift clock (``make
+scan-enable-top-broken``, R38), and the lane clock delays on a lane insertion
+of -5 ns (R39).
