@@ -19,7 +19,11 @@ edge. The ports, registers and transfer rules are given in the interface
 description. These notes cover what the chip around the block must provide
 and what it receives.
 
-The figures come from the release run R32 (run record "R32 Release build
+The figures of release 1.3 (static IR drop, power, clock balance and the
+flat run) come from its release run R42 (run record "R42 Release 1.3 built
+and signed off from a clean checkout"), which built commit 2df24f0 from an
+empty build folder with every step but one passing. The other figures come
+from the release run R32 (run record "R32 Release build
 and sign-off of both levels"), which built commit cc600e2 from an empty
 build folder and ran the whole sign-off on it. Its routed levels are the
 lane with netlist ``build/lane/final.v`` c0f1bab0bffa and the top with
@@ -30,7 +34,8 @@ left ``pwu_top`` open on one item, the top's surviving mutants (24 of 30
 caught against 26). One step of the run failed, the flat run on sign-off's
 parasitics (section 12.2). The release runs R33 and R36 built the same GDS
 of both levels again and gave the same figures, with every step passing.
-Other figures are derived from the specification or name their run record.
+Release 1.3 keeps the outline of R32 and rebuilt the
+layouts of both levels. Other figures are derived from the specification or name their run record.
 
 2. Outline and pins
 ===================
@@ -442,27 +447,28 @@ The static IR drop limit of 3% per rail is shared between the levels, 2.0%
 inside a lane and 1.0% at the top, because the drops add. Sign-off measures
 each level's drop at the typical corner (1.20 V), at the power of the
 workload of section 10, with ideal supplies on every pin shape of the
-level's top supply layer. The top's run draws each lane's 51.11 mW at that
-lane. The figures below come from the sign-off runs of R32
+level's top supply layer. The top's run draws each lane's 50.92 mW at that
+lane. The figures below come from the sign-off runs of R42
 (``build/signoff/pwu_lane/report.json`` and
-``build/signoff/pwu_top/report.json``) on the lane's ``final.def``
-39857cc92a3d and the top's acc30a5bcc49.
+``build/signoff/pwu_top/report.json``).
 
-.. table:: Static IR drop, R32
+.. table:: Static IR drop, R42
 
    =====  ===  ================  =====  ============================
    Level  Net  Drop              Limit  Fed over
    =====  ===  ================  =====  ============================
-   lane   VDD  0.164% (1.97 mV)  2.0%   113 pin shapes on TopMetal1
-   lane   VSS  0.099% (1.18 mV)  2.0%   114 pin shapes on TopMetal1
-   top    VDD  0.311% (3.73 mV)  1.0%   89 pin shapes on TopMetal2
-   top    VSS  0.250% (3.00 mV)  1.0%   92 pin shapes on TopMetal2
+   lane   VDD  0.172% (2.07 mV)  2.0%   113 pin shapes on TopMetal1
+   lane   VSS  0.085% (1.02 mV)  2.0%   114 pin shapes on TopMetal1
+   top    VDD  0.409% (4.91 mV)  1.0%   89 pin shapes on TopMetal2
+   top    VSS  0.303% (3.64 mV)  1.0%   92 pin shapes on TopMetal2
    =====  ===  ================  =====  ============================
 
-The worst drops of the two levels add to 0.475% of the 3% limit
-(``build/signoff/signoff-ir-split.log`` of R32). The top's worst ``VDD``
-drop lies in the west region at (95.41, 552.21) um and its worst ``VSS``
-drop at (103.26, 585.60) um. Because sign-off feeds every pin shape along
+The worst drops of the two levels add to 0.581% of the 3% limit
+(``build/signoff/signoff-ir-split.log`` of R42). The top's worst ``VDD``
+drop lies in the west region at the broadcast repeaters, at (105.56,
+558.99) um, and its worst ``VSS`` drop at (104.12, 532.68) um. Release 1.2
+gave 0.311% and 0.250% there, before each broadcast register got its
+``sg13g2_buf_8`` repeater beside it. Because sign-off feeds every pin shape along
 its length, the figures leave out the drop along the straps from their
 ends, the chip's own grid, the package and the pads.
 
@@ -474,29 +480,29 @@ Sign-off computes power at the typical corner (typ_1p20V_25C) in mode
 testbench's workload run on the routed netlist. That run clocks ``clk`` at
 6.45 ns and ``pclk`` at 20 ns for 321,789 ``clk`` cycles. Its activity comes
 from a run without cell delays, so glitch power is left out. Inside the top
-each ``pwu_lane`` counts with the 51.11 mW of the lane's own run, so the
+each ``pwu_lane`` counts with the 50.92 mW of the lane's own run, so the
 top's total rests on the lane's figure and is an estimate. The top's
 internal, switching, leakage, clock, sequential and combinational figures
 cover the top's own cells only. Its macro figure holds the four lanes at
-51.11 mW each (204.43 mW) and the eight strip SRAMs (1.32 mW, from
+50.92 mW each (203.67 mW) and the eight strip SRAMs (1.31 mW, from
 ``build/signoff/pwu_top/power/instances.tsv``). The figures of each level
-are below, from the same runs of R32 as section 9.3.
+are below, from the same runs of R42 as section 9.3.
 
-.. table:: Power on the workload, R32
+.. table:: Power on the workload, R42
 
    ===========================  ===============  ===============
    Figure                       pwu_lane         pwu_top
    ===========================  ===============  ===============
-   total                        51.11 mW         229.57 mW
-   internal                     39.43 mW         19.72 mW
-   switching                    11.67 mW         5.41 mW
+   total                        50.92 mW         229.31 mW
+   internal                     39.36 mW         20.07 mW
+   switching                    11.55 mW         5.57 mW
    leakage                      0.007 mW         0.004 mW
-   clock                        7.11 mW          6.61 mW
-   sequential                   18.03 mW         15.08 mW
-   combinational                9.89 mW          2.13 mW
-   macro                        16.08 mW         205.75 mW
+   clock                        7.07 mW          6.95 mW
+   sequential                   18.07 mW         15.08 mW
+   combinational                9.69 mW          2.29 mW
+   macro                        16.08 mW         204.99 mW
    workload time                2,075,542 ns     2,075,542 ns
-   workload energy              106,075 nJ       476,479 nJ
+   workload energy              105,683 nJ       475,942 nJ
    ===========================  ===============  ===============
 
 11. Lane partition
