@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# w16.mk    W16 derivative, built in a patched copy of the project
+# ----------------------------------------------------------------------------
+
+# The derivative is the same design at RUN_WIDTH = 16 with revision 02h's
+# function. Make stages a copy of the project, patches it and syncs it into
+# a tree whose build folder is W16_DIR, so that every rule of the base runs
+# there unchanged and writes build/w16/lane, build/w16/top and so on.
+W16_DIR    := build/w16
+W16_TREE   := $(W16_DIR)/tree
+W16_STAGE  := $(W16_DIR)/stage
+W16_WIDTH  := 16
+W16_FOLDERS := constraints designs doc eco flow model rtl scripts signoff tb tests tools w16
+W16_FILES  := Makefile ci.mk design.json
+
+# Only files whose content changed are rewritten, so that the date-based
+# rules of synthesis and simulation inside the tree stay quiet
+$(W16_TREE)/tree.stamp: $(shell git ls-files $(W16_FOLDERS) $(W16_FILES) 2>/dev/null)
+	rm -rf $(W16_STAGE)
+	mkdir -p $(W16_STAGE)
+	cp -r $(W16_FOLDERS) $(W16_FILES) $(W16_STAGE)/
+	patch -p1 -s -d $(W16_STAGE) < eco/rtl.patch
+	patch -p1 -s -d $(W16_STAGE) < eco/bench.patch
+	$(if $(wildcard w16/rtl.patch),patch -p1 -s -d $(W16_STAGE) < w16/rtl.patch)
+	patch -p1 -s -d $(W16_STAGE) < w16/bench.patch
+	sed -i -E 's/(localparam int RUN_WIDTH += )8;/\1$(W16_WIDTH);/' $(W16_STAGE)/rtl/pwu_pkg.sv
+	grep -q -E 'localparam int RUN_WIDTH += $(W16_WIDTH);' $(W16_STAGE)/rtl/pwu_pkg.sv
+	rm -rf $(W16_STAGE)/tests/cases_w16
+	find $(W16_STAGE)/tests/cases -mindepth 1 -maxdepth 1 -type d -exec rm -rf {} +
+	cp -r tests/cases_w16/. $(W16_STAGE)/tests/cases/
+	cp tests/cases/README.rst tests/cases/make_cases.py $(W16_STAGE)/tests/cases/
+	$(foreach level,lane top,$(if $(wildcard w16/flow/$(level).tcl),cat w16/flow/$(level).tcl >> $(W16_STAGE)/flow/$(level)/config.tcl;))
+	mkdir -p $(W16_TREE)
+	ln -sfn .. $(W16_TREE)/build
+	rsync -rlc --delete --exclude /build --exclude '*.stamp' $(W16_STAGE)/ $(W16_TREE)/
+	touch $@
+
+.PHONY: w16-tree w16-cases w16-cases-check
+
+w16-tree: $(W16_TREE)/tree.stamp
+
+# ----------------------------------------------------------------------------
+# Cases at W = 16
+# ----------------------------------------------------------------------------
+
+# The locked generator and model, run in a copied tree with the derivative's
+# package, write every case there; w16-cases copies them into tests/cases_w16
+W16_GENERATE := $(W16_DIR)/generate
+
+define w16_generate
+	rm -rf $(W16_GENERATE)
+	mkdir -p $(W16_GENERATE)/rtl $(W16_GENERATE)/tests
+	cp -r model $(W16_GENERATE)/model
+	cp -r tests/cases $(W16_GENERATE)/tests/cases
+	find $(W16_GENERATE)/tests/cases -mindepth 1 -maxdepth 1 -type d -exec rm -rf {} +
+	sed -E 's/(localparam int RUN_WIDTH += )8;/\1$(W16_WIDTH);/' rtl/pwu_pkg.sv > $(W16_GENERATE)/rtl/pwu_pkg.sv
+	grep -q -E 'localparam int RUN_WIDTH += $(W16_WIDTH);' $(W16_GENERATE)/rtl/pwu_pkg.sv
+	cd $(W16_GENERATE) && PYTHONDONTWRITEBYTECODE=1 python3 tests/cases/make_cases.py > generate.log
+	rm $(W16_GENERATE)/tests/cases/README.rst $(W16_GENERATE)/tests/cases/make_cases.py
+endef
+
+w16-cases:
+	$(w16_generate)
+	find tests/cases_w16 -mindepth 1 -maxdepth 1 -type d -exec rm -rf {} +
+	cp -r $(W16_GENERATE)/tests/cases/. tests/cases_w16/
+
+# A fresh run of the generator must give the committed cases byte for byte
+w16-cases-check:
+	$(w16_generate)
+	diff -r -x README.rst $(W16_GENERATE)/tests/cases tests/cases_w16
+	@echo "PASS the W = 16 cases equal a fresh run of the generator"
+
+# The same comparison against a copy with one word changed must fail
+w16-cases-check-broken:
+	rm -rf $(W16_DIR)/cases_broken
+	cp -r tests/cases_w16 $(W16_DIR)/cases_broken
+	sed -i '1s/^./x/' $(W16_DIR)/cases_broken/workload/q0.hex
+	@if diff -r -q -x README.rst tests/cases_w16 $(W16_DIR)/cases_broken > /dev/null; \
+	then echo "FAIL the comparison accepted a changed case file"; exit 1; \
+	else echo "PASS the comparison rejected a changed case file"; fi
+
+.PHONY: w16-cases-check-broken
