@@ -80,3 +80,26 @@ w16-cases-check-broken:
 	else echo "PASS the comparison rejected a changed case file"; fi
 
 .PHONY: w16-cases-check-broken
+
+# ----------------------------------------------------------------------------
+# Base unchanged
+# ----------------------------------------------------------------------------
+
+# The base's DEF and GDS of the lane and of both revisions of its top must be
+# byte for byte those of release 1.5 (R49), whose SHA-256 sums are recorded
+# in runs/release_1.5.sha256 from that run's sign-off inputs
+BASE_FILES := build/lane/final.def build/lane/final.gds build/top/final.def build/top/final.gds \
+              build/top_02h/final.def build/top_02h/final.gds
+
+.PHONY: base-same base-same-broken
+
+base-same: $(BASE_FILES)
+	sha256sum -c runs/release_1.5.sha256
+
+# The same check on a list with one sum changed must fail
+base-same-broken: $(BASE_FILES)
+	@mkdir -p $(W16_DIR)
+	sed '1s/^./0/; 1s/^00/11/' runs/release_1.5.sha256 > $(W16_DIR)/release_broken.sha256
+	@if sha256sum -c --quiet $(W16_DIR)/release_broken.sha256 2> /dev/null; \
+	then echo "FAIL base-same accepted a changed sum"; exit 1; \
+	else echo "PASS base-same rejected a changed sum"; fi
