@@ -286,15 +286,25 @@ $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: $(filter $(CHECK_DIR)
 # ============================================================================
 
 # The top-level testbench with every strip bus paced. Each entry is
-# READY/PACE, ready in READY of every PACE cycles. 25/96 drains a strip's
-# 250 words in 960 cycles, the rate that the integration notes ask for, and
-# its plane period must stay within DRAIN_SLACK of the full-rate one. The
-# period moves by a few cycles with the phase of the pacing, and one lost
-# cycle a strip would add 32.
+# READY/PACE, ready in READY of every PACE cycles. DRAIN_NEEDED is the rate
+# that the integration notes ask for, a strip's 250 words in its fill time
+# of 25 x 320 / W cycles less 40 (25/96 at W = 8, 25/46 at W = 16), and its
+# plane period must stay within DRAIN_SLACK of the full-rate one. The period
+# moves by a few cycles with the phase of the pacing, and one lost cycle a
+# strip would add 32. An unread run width leaves DRAIN_NEEDED empty, which
+# fails the check.
 DRAIN_DIR    := $(CHECK_DIR)/drain
-DRAIN_PACES  ?= 1/1 1/2 1/3 25/96 127/500 253/1000 1/4 6/25 1/5 1/8
-DRAIN_NEEDED := 25/96
+DRAIN_WORDS  := 250
+DRAIN_NEEDED := $(shell awk -v width='$(CHECK_RUN_WIDTH)' -v words=$(DRAIN_WORDS) 'BEGIN { \
+                  if (width + 0 <= 0) exit; cycles = int(25 * 320 / width) - 40; a = words; b = cycles; \
+                  while (b) { t = a % b; a = b; b = t }; print words / a "/" cycles / a }')
 DRAIN_SLACK  := 8
+
+# Paces on both sides of the needed one, through the points where the plane
+# period starts to grow and where STATUS.stalled first sets
+DRAIN_PACES_8  := 1/1 1/2 1/3 25/96 127/500 253/1000 1/4 6/25 1/5 1/8
+DRAIN_PACES_16 := 1/1 3/5 25/46 27/50 53/100 13/25 1/2 1/3 1/4
+DRAIN_PACES    ?= $(or $(DRAIN_PACES_$(CHECK_RUN_WIDTH)),1/1 $(DRAIN_NEEDED) 1/4)
 DRAIN_SOURCES = $(CHECK_SRAMS) $(CHECK_RTL) $(sort $(wildcard tb/pwu_tb_*.sv)) tb/pwu_tb.sv \
                 tests/drain/pwu_drain_tb.sv
 
