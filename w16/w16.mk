@@ -103,3 +103,5 @@ base-same-broken: $(BASE_FILES)
 	@if sha256sum -c --quiet $(W16_DIR)/release_broken.sha256 2> /dev/null; \
 	then echo "FAIL base-same accepted a changed sum"; exit 1; \
 	else echo "PASS base-same rejected a changed sum"; fi
+
+include w16/checks.mk
