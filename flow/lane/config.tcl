@@ -28,6 +28,10 @@ set east_column          30.72
 set sram_rows            {p0 {south MX} p1 {north R0}}
 set sram_columns         {w0 west w1 east}
 
+# Share of the channel between the SRAM rows that the placer may fill; none
+# at W = 8
+set sram_channel_density {}
+
 # Every pin on the west edge but the run interface
 set pin_layers           {Metal3 Metal5}
 

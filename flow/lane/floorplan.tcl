@@ -81,6 +81,30 @@ set core_height [expr {$core_y1 - $core_y0}]
 set die_width   [to_sites [expr {$die_width + ($cell_area / $utilization_target - $free_area) / $core_height + $site_width}]]
 lane_outline $die_width
 
+# The channel between the SRAM rows carries the read data, the gathers and
+# the run outputs, and every east-west wire of the lane's west part too. A
+# partial blockage over it, where set, steers part of that logic west of
+# the SRAMs.
+if {$sram_channel_density ne {}} {
+  set channel_x0 1e9
+  set channel_y0 0.0
+  set channel_y1 1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_2p} {
+      continue
+    }
+    set box [$inst getBBox]
+    set channel_x0 [expr {min($channel_x0, [$box xMin] / double($dbu))}]
+    if {[$box yMin] / double($dbu) < $die_height / 2.0} {
+      set channel_y0 [expr {max($channel_y0, [$box yMax] / double($dbu))}]
+    } else {
+      set channel_y1 [expr {min($channel_y1, [$box yMin] / double($dbu))}]
+    }
+  }
+  create_blockage -region [list $channel_x0 $channel_y0 [expr {$die_width - $core_margin_x}] $channel_y1] \
+    -max_density $sram_channel_density
+}
+
 set report [open $build_dir/outline.rpt w]
 puts $report [format "%-24s %.0f um2" cell_area_with_scan $cell_area]
 puts $report [format "%-24s %.2f"     utilization_target $utilization_target]
