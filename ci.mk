@@ -8,30 +8,39 @@ CI_DIR := build/ci
 # Tracks
 # ----------------------------------------------------------------------------
 
-# The steps run in three tracks side by side, each track in its own order.
-# The flow's track holds every step that reads the layout, because the
-# layout's stage keys are rewritten by each make that names a stage, and two
-# makes doing so at once can trip over each other's key files.
-CI_TRACKS         := flow function sources
+# The steps run in four tracks side by side, each track in its own order.
+# The flow's track holds every step that reads the base's layout, because
+# the layout's stage keys are rewritten by each make that names a stage, and
+# two makes doing so at once can trip over each other's key files. The W16
+# derivative's layout has its own track, since its stages and keys lie in
+# its own tree.
+CI_TRACKS         := flow w16 function sources
 CI_TRACK_flow     := synth equiv layout gds-same equiv-final early check-floorplan spares routed-slack \
-                     views scan-flush xcheck gatesim-final flat-timing change
-CI_TRACK_function := function-top formal
-CI_TRACK_sources  := model function-lane serializer-drain change-function
+                     views scan-flush xcheck gatesim-final flat-timing change base-same
+CI_TRACK_w16      := w16-synth w16-equiv w16-layout w16-early w16-routed-slack
+CI_TRACK_function := function-top formal w16-function-top
+CI_TRACK_sources  := model function-lane serializer-drain change-function w16-model w16-cases w16-bench \
+                     w16-drain w16-function-lane
 
 # Steps in the order of the summary
 CI_STEPS := model function-lane function-top synth equiv layout gds-same equiv-final early \
             check-floorplan spares routed-slack views scan-flush xcheck gatesim-final flat-timing \
-            change serializer-drain change-function formal
+            change serializer-drain change-function formal base-same w16-model w16-cases w16-bench \
+            w16-drain w16-function-lane w16-function-top w16-synth w16-equiv w16-layout w16-early \
+            w16-routed-slack
 
-# Cores of each track, 15 in all: 8 for the flow, whose layout runs 8
-# threads, 4 for the top's function checks and 3 for the lane's. A step runs under a make of its
+# Cores of each track, 15 in all: 4 for the base's flow and 7 for the
+# derivative's, whose layouts run that many threads, 2 for the top's
+# function checks and 2 for the lane's. A step runs under a make of its
 # own, with CI_JOBS_STEP jobs where that is set.
+CI_THREADS_flow        := 4
+CI_THREADS_w16         := 7
 CI_JOBS_gatesim-final  := 2
-CI_JOBS_flat-timing    := 6
+CI_JOBS_flat-timing    := 4
 CI_FLAT_THREADS        := 1
-CI_FUNCTION_TOP_CORES  := 4
-CI_JOBS_formal         := 4
-CI_FUNCTION_LANE_CORES := 3
+CI_FUNCTION_TOP_CORES  := 2
+CI_JOBS_formal         := 2
+CI_FUNCTION_LANE_CORES := 2
 
 .PHONY: ci $(addprefix ci-track-,$(CI_TRACKS)) $(addprefix ci-step-,$(CI_STEPS)) $(addprefix ci-,$(CI_STEPS))
 
@@ -57,7 +66,9 @@ ci:
 	test $$failed -eq 0
 
 $(addprefix ci-track-,$(CI_TRACKS)): ci-track-%:
-	@for step in $(CI_TRACK_$*); do $(MAKE) --no-print-directory ci-step-$$step; done
+	@for step in $(CI_TRACK_$*); do \
+	  $(MAKE) --no-print-directory ci-step-$$step $(if $(CI_THREADS_$*),LAYOUT_THREADS=$(CI_THREADS_$*)); \
+	done
 
 # One step into its own log, with its verdict line printed and kept
 $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
@@ -138,3 +149,39 @@ ci-change: layout-02h equiv-02h mask-changes mask-changes-broken
 # Revision 02h's testbench on the patched RTL, its new checks failing on the
 # base RTL, and broken copies of the patched RTL rejected
 ci-change-function: eco-sim eco-sim-base eco-sim-broken
+
+# The base's DEF and GDS of both revisions against release 1.5's
+ci-base-same: base-same base-same-broken
+
+# ----------------------------------------------------------------------------
+# W16 derivative
+# ----------------------------------------------------------------------------
+
+# Model tests, cases, bench and drain in the derivative's tree
+ci-w16-model: w16-model
+
+ci-w16-cases: w16-cases-check w16-cases-check-broken
+
+ci-w16-bench: w16-sim w16-floor-locked w16-floor-locked-broken w16-bench-w8 w16-bench-w8-broken
+
+ci-w16-drain: w16-drain w16-drain-broken
+
+ci-w16-function-lane:
+	signoff run signoff/pwu_lane_w16.toml -j $(CI_FUNCTION_LANE_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/function_lane_w16
+
+ci-w16-function-top:
+	signoff run signoff/pwu_top_w16.toml -j $(CI_FUNCTION_TOP_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/function_top_w16
+
+# Synthesis, its equivalence and the layout of both levels through detailed
+# routing and GDS
+ci-w16-synth: w16-synth
+
+ci-w16-equiv: w16-equiv
+
+ci-w16-layout: w16-layout
+
+ci-w16-early: w16-early
+
+ci-w16-routed-slack: w16-routed-slack

@@ -105,3 +105,58 @@ base-same-broken: $(BASE_FILES)
 	else echo "PASS base-same rejected a changed sum"; fi
 
 include w16/checks.mk
+
+# ----------------------------------------------------------------------------
+# Derivative's layout and checks, run in the tree
+# ----------------------------------------------------------------------------
+
+# Every base rule runs in the tree as it stands, so the derivative's lane and
+# top go through the same stages and checks as the base. The tree's sign-off
+# folder, build/w16/signoff, holds the derivative's runs under the base's
+# level names, which the correlation, IR split and flat runs read.
+W16_MAKE        = $(MAKE) --no-print-directory -C $(W16_TREE) LAYOUT_THREADS=$(LAYOUT_THREADS)
+W16_SIGNOFF    := $(W16_DIR)/signoff
+W16_TREE_STEPS := synth equiv layout views layout-lane equiv-final check-floorplan repairs-top spares \
+                  spares-broken lane-insertion lane-insertion-broken gds-same gds-same-broken \
+                  views-check views-check-broken scan-flush scan-flush-broken xcheck xcheck-broken \
+                  gatesim-final gatesim-final-broken flat-timing flat-timing-signoff signoff-slack \
+                  signoff-ir-split scan-enable-top
+
+.PHONY: $(addprefix w16-,$(W16_TREE_STEPS)) w16-model w16-early w16-routed-slack \
+        w16-signoff-lane w16-signoff-top w16-signoff-record
+
+$(addprefix w16-,$(W16_TREE_STEPS)): w16-%: w16-tree
+	+$(W16_MAKE) $*
+
+# The model's tests in the tree. The locked model's default run width is the
+# base's 8, so the test that holds it to the package fails there, and is the
+# one failure allowed.
+w16-model: w16-tree
+	cd $(W16_TREE) && python3 -m pytest -q -p no:cacheprovider tests/model > ../model.log 2>&1; \
+	  tail -3 ../model.log; \
+	  grep -q -E '^FAILED tests/model/test_model.py::test_default_width_is_package_width' ../model.log && \
+	  test $$(grep -c '^FAILED' ../model.log) -eq 1 && grep -q -E '^1 failed, [0-9]+ passed' ../model.log
+
+# Sign-off's early run on each placed level of the derivative
+w16-early: w16-layout
+	signoff run signoff/pwu_lane_w16.toml --early $(W16_DIR)/lane/6_detail_place.def --out $(W16_DIR)/lane/signoff_early
+	signoff run signoff/pwu_top_w16.toml --early $(W16_DIR)/top/6_detail_place.def --out $(W16_DIR)/top/signoff_early
+
+# The flow's routed slack against the pending list, and the routes' checks
+w16-routed-slack: w16-layout
+	python3 scripts/check_slack.py $(W16_DIR)/lane/reports/final.rpt lane_w16 routed signoff/pending
+	python3 scripts/check_slack.py $(W16_DIR)/top/reports/final.rpt top_w16 routed signoff/pending
+	python3 scripts/check_route.py $(W16_DIR)/lane lane_w16
+	python3 scripts/check_route.py $(W16_DIR)/top top_w16
+
+# Sign-off of the derivative's levels, the lane first because the top's
+# levels check reads its run
+w16-signoff-lane: w16-layout
+	signoff run signoff/pwu_lane_w16.toml --out $(W16_SIGNOFF)/pwu_lane
+
+w16-signoff-top: w16-layout
+	signoff run signoff/pwu_top_w16.toml --out $(W16_SIGNOFF)/pwu_top
+
+w16-signoff-record: w16-layout
+	signoff run signoff/pwu_lane_w16.toml --record --out $(W16_SIGNOFF)/pwu_lane
+	signoff run signoff/pwu_top_w16.toml --record --out $(W16_SIGNOFF)/pwu_top
