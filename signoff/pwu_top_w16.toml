@@ -1,0 +1,175 @@
+# ------------------------------------------------------------------
+# pwu_top_w16.toml    W16 top-level sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/pwu_top_w16.limits.toml"
+design  = "designs/pwu_top_w16.json"
+
+# Four hardened lanes and 24 SRAMs take longer than the defaults
+patience = 2
+
+[files]
+synth = "build/w16/synth/pwu_top/synth.v"
+def   = "build/w16/top/final.def"
+gds   = "build/w16/top/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["build/w16/tree/constraints/pwu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/w16/tree/constraints/pwu_top.shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# Strip SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Window SRAMs, inside each lane
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Hardened W16 warp lane, four instances, passed by its own run
+[[macro]]
+name   = "pwu_lane"
+lef    = "build/w16/lane/pwu_lane.lef"
+gds    = "build/w16/lane/pwu_lane.gds"
+lib    = { slow = "build/w16/lane/pwu_lane_slow.lib", typical = "build/w16/lane/pwu_lane_typ.lib", fast = "build/w16/lane/pwu_lane_fast.lib" }
+report = "build/signoff/pwu_lane_w16/report.json"
+
+# ------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------
+
+# Sign-off's bench takes twelve runs, and the derivative's has thirteen.
+# The design description leaves out late_source, which runs here for
+# coverage and mutants.
+[[extra_bench]]
+top      = "pwu_tb"
+files    = ["build/w16/tree/tb/pwu_tb_stream_check.sv", "build/w16/tree/tb/pwu_tb.sv"]
+plusargs = ["+test=late_source +cases=tests/cases_w16"]
+
+# ------------------------------------------------------------------
+# Port budgets beside the locked ones
+# ------------------------------------------------------------------
+
+# The functional ports keep their budgets in shift mode too
+[[timing.port]]
+name      = "src_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name      = "pose_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name      = "strip*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# Scan pins: a nominal budget in func, a fifth of the 40 ns period for
+# the tester in shift
+[[timing.port]]
+name     = "scan_in"
+modes    = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name     = "scan_in"
+modes    = ["shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["shift"]
+output_ns = [0.0, 8.0]
+
+# ------------------------------------------------------------------
+# Logic
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after placement"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each raw reset clears only its two-stage synchronizer, which releases on the second edge of its clock"
+
+# Core-in-reset flag
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.sync"]
+modes  = ["func"]
+reason = "the core reset clears the pclk synchronizer of the core-in-reset flag, which releases two pclk edges after the core"
+
+# Configuration and read handshakes
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.cfg_request", "u_apb_regs.cfg_ack", "u_apb_regs.read_request", "u_apb_regs.read_ack"]
+modes  = ["func"]
+reason = "four-phase request and acknowledge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.cfg_data"]
+modes  = ["func"]
+reason = "configuration held in pclk while cfg_request is high, loaded in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.read_select"]
+modes  = ["func"]
+reason = "register select held in pclk while read_request is high, used in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.read_hold"]
+modes  = ["func"]
+reason = "read data held in clk while read_ack is high, taken in pclk on the synchronized acknowledge"
+
+# Scan shift
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn", "u_apb_regs.cfg_request", "u_apb_regs.cfg_ack", "u_apb_regs.read_request", "u_apb_regs.read_ack"]
+modes  = ["shift"]
+reason = "in scan shift scan_mode holds both synchronized resets inactive and every second synchronizer stage takes scan data, so no value that crosses is used"
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# The kit's extra rules are left out at the top, as the release bar leaves
+# them out over 10,000 cells: with them the top's DRC took over three hours
+# of a four-hour run. The lane runs them on its own GDS.
+[decks]
+extra_rules = false
