@@ -43,7 +43,7 @@ name   = "pwu_lane"
 lef    = "build/w16/lane/pwu_lane.lef"
 gds    = "build/w16/lane/pwu_lane.gds"
 lib    = { slow = "build/w16/lane/pwu_lane_slow.lib", typical = "build/w16/lane/pwu_lane_typ.lib", fast = "build/w16/lane/pwu_lane_fast.lib" }
-report = "build/signoff/pwu_lane_w16/report.json"
+report = "build/w16/signoff/pwu_lane/report.json"
 
 # ------------------------------------------------------------------
 # Testbench
