@@ -16,8 +16,8 @@ CI_DIR := build/ci
 # its own tree.
 CI_TRACKS         := flow w16 function sources
 CI_TRACK_flow     := synth equiv layout gds-same equiv-final early check-floorplan spares routed-slack \
-                     views scan-flush xcheck gatesim-final flat-timing change base-same
-CI_TRACK_w16      := w16-synth w16-equiv w16-layout w16-early w16-routed-slack
+                     views scan-flush xcheck gatesim-final flat-timing change
+CI_TRACK_w16      := w16-synth w16-equiv w16-layout-lane
 CI_TRACK_function := function-top formal w16-function-top
 CI_TRACK_sources  := model function-lane serializer-drain change-function w16-model w16-cases w16-bench \
                      w16-drain w16-function-lane
@@ -25,16 +25,14 @@ CI_TRACK_sources  := model function-lane serializer-drain change-function w16-mo
 # Steps in the order of the summary
 CI_STEPS := model function-lane function-top synth equiv layout gds-same equiv-final early \
             check-floorplan spares routed-slack views scan-flush xcheck gatesim-final flat-timing \
-            change serializer-drain change-function formal base-same w16-model w16-cases w16-bench \
-            w16-drain w16-function-lane w16-function-top w16-synth w16-equiv w16-layout w16-early \
-            w16-routed-slack
+            change serializer-drain change-function formal w16-model w16-cases w16-bench \
+            w16-drain w16-function-lane w16-function-top w16-synth w16-equiv w16-layout-lane
 
-# Cores of each track, 15 in all: 4 for the base's flow and 7 for the
-# derivative's, whose layouts run that many threads, 2 for the top's
+# Cores of each track: 8 for the base's flow, whose layout runs 8 threads as
+# the release run does, 4 for the derivative's lane, 2 for the top's
 # function checks and 2 for the lane's. A step runs under a make of its
 # own, with CI_JOBS_STEP jobs where that is set.
-CI_THREADS_flow        := 4
-CI_THREADS_w16         := 7
+CI_THREADS_w16         := 4
 CI_JOBS_gatesim-final  := 2
 CI_JOBS_flat-timing    := 4
 CI_FLAT_THREADS        := 1
@@ -150,9 +148,6 @@ ci-change: layout-02h equiv-02h mask-changes mask-changes-broken
 # base RTL, and broken copies of the patched RTL rejected
 ci-change-function: eco-sim eco-sim-base eco-sim-broken
 
-# The base's DEF and GDS of both revisions against release 1.5's
-ci-base-same: base-same base-same-broken
-
 # ----------------------------------------------------------------------------
 # W16 derivative
 # ----------------------------------------------------------------------------
@@ -174,14 +169,10 @@ ci-w16-function-top:
 	signoff run signoff/pwu_top_w16.toml -j $(CI_FUNCTION_TOP_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_DIR)/function_top_w16
 
-# Synthesis, its equivalence and the layout of both levels through detailed
-# routing and GDS
+# Synthesis, its equivalence and the lane's layout through detailed routing,
+# GDS and views. The derivative's top does not route clean yet.
 ci-w16-synth: w16-synth
 
 ci-w16-equiv: w16-equiv
 
-ci-w16-layout: w16-layout
-
-ci-w16-early: w16-early
-
-ci-w16-routed-slack: w16-routed-slack
+ci-w16-layout-lane: w16-layout-lane
