@@ -58,12 +58,9 @@ proc add_buffer {name cell net x y loads} {
 
 # Loads as {x y iterm} in groups of at most fanout, by halving the wider
 # side of each group in proportion to the groups it must hold
-proc split_loads {loads fanout} {
+proc split_loads {loads fanout {span 0}} {
   set count [llength $loads]
   set parts [expr {($count + $fanout - 1) / $fanout}]
-  if {$parts <= 1} {
-    return [list $loads]
-  }
   set xs {}
   set ys {}
   foreach load $loads {
@@ -72,10 +69,17 @@ proc split_loads {loads fanout} {
   }
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  # A group wider or taller than span, where one is given, is halved too
+  if {$parts <= 1 && $span > 0 && $count > 1 && max($width, $height) > $span} {
+    set parts 2
+  }
+  if {$parts <= 1} {
+    return [list $loads]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
   set cut    [expr {int(round($count * ($parts / 2) / double($parts)))}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $fanout] \
-                 [split_loads [lrange $sorted $cut end] $fanout]]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $fanout $span] \
+                 [split_loads [lrange $sorted $cut end] $fanout $span]]
 }
 
 proc centre {group} {
@@ -97,9 +101,16 @@ proc build_tree {name net loads cells fanout {leaf_cells {}}} {
     if {$level < [llength $leaf_cells]} {
       set cell [lindex $leaf_cells $level]
     }
+    # The first level's groups of leaf cells may be held to a span, so that
+    # a register that placement left far from its region gets a leaf of its
+    # own rather than a long wire on a small inverter
+    set span 0
+    if {$level == 0 && [llength $leaf_cells] > 0 && [info exists ::tree_leaf_span]} {
+      set span [expr {int($::tree_leaf_span * $::dbu)}]
+    }
     set next {}
     set index 0
-    foreach group [split_loads $loads $fanout] {
+    foreach group [split_loads $loads $fanout $span] {
       lassign [centre $group] x y
       set buffer [add_buffer ${name}_${level}_$index $cell $net $x $y $group]
       lappend next [list $x $y [input_of $buffer]]
