@@ -105,6 +105,7 @@ base-same-broken: $(BASE_FILES)
 	else echo "PASS base-same rejected a changed sum"; fi
 
 include w16/checks.mk
+include w16/probe.mk
 
 # ----------------------------------------------------------------------------
 # Derivative's layout and checks, run in the tree
