@@ -19,6 +19,8 @@ edge. The ports, registers and transfer rules are given in the interface
 description. These notes cover what the chip around the block must provide
 and what it receives. Release 1.5 adds revision 02h of the top, which
 differs from release 1.4 in the top's metal layers alone (section 15).
+Release 1.6 adds the W16 derivative, the block of revision 02h built at
+W = 16 (section 16).
 
 The figures of release 1.4 (outline, scan chains, spare cells, static IR
 drop and power) come from its release run R46 (run record "R46 Release 1.4
@@ -1148,7 +1150,101 @@ The bit is set once a strip takes between 960 and 984 cycles to drain. At
 it shows the buffering used up before any plane is late. At the rate that
 section 6 asks of the serializers (25/96, 960 cycles a strip) it stays 0.
 
-16. Not measured
+16. W16 derivative
+==================
+
+16.1 Levels and views
+---------------------
+
+The W16 derivative is the block of revision 02h built at W = 16
+(specification, section 12). A plane takes 16,000 cycles of runs, and
+``ID`` reads 0x5057_0210. The module and instance names are those of the
+base (``pwu_top``, ``pwu_lane``, ``u_lane0`` to ``u_lane3``), so the chip
+instantiates the derivative as it does the base, and its view files carry
+the base's names. ``pwu_lane_w16`` and ``pwu_top_w16`` are the names of its
+sign-off levels only (``signoff/pwu_lane_w16.toml`` and
+``signoff/pwu_top_w16.toml``). Its ports and registers differ from revision
+02h as the interface description gives in section 13, and its outline is
+that of the specification, section 12.6. The figures of sections 2 to 15
+are those of W = 8.
+
+``make w16-tree`` builds a patched copy of the project in
+``build/w16/tree`` whose build folder is ``build/w16``, so every rule of the
+base writes the derivative's files under ``build/w16`` in the base's folder
+layout. The view sets of all three designs are listed below.
+
+.. table:: View sets by design
+
+   ====================  ===========  =======  ==================================================
+   Folder                Design       Release  Content
+   ====================  ===========  =======  ==================================================
+   ``build/views/``      01h, W = 8   1.4      both levels' sets of section 13.1 (``make views``)
+   ``build/views_02h/``  02h, W = 8   1.5      the changed top's set and a copy of the lane's
+                                               (section 15.1, ``make views-02h``)
+   ``build/w16/views/``  02h, W = 16  1.6      both levels' sets of section 13.1, written from
+                                               the derivative's routed levels, in ``pwu_lane/``
+                                               and ``pwu_top/`` (``make w16-views``)
+   ====================  ===========  =======  ==================================================
+
+The derivative's GDS are ``build/w16/lane/final.gds`` and
+``build/w16/top/final.gds``, the top's with the four W16 lanes and the kit's
+SRAM layouts merged in, and sign-off reads them as ``pwu_lane_w16`` and
+``pwu_top_w16``. The top's sign-off takes its ``pwu_lane`` macro from the
+W16 lane's views and from the lane's own sign-off run in
+``build/w16/signoff/pwu_lane``. A view set of the derivative must not be
+mixed with one of the base, because both use the same file names.
+
+16.2 Source and pose
+--------------------
+
+At W = 16 a lane uses a source row in the 20 cycles that its 20 beats take,
+so the DMA must supply one beat every cycle (9.92 Gbit/s at 155 MHz), the
+intake's full rate. The window's lead over the lanes is built only before
+the first plane and in the plane gaps. A pause of the source is covered
+only by that lead, and beyond it lengthens the plane by its own length
+(interface description, section 13).
+
+The tracking processor must send at least one pose update a plane, up to
+about 9,690 a second at the 16,003 cycles a plane of the workload run
+(R51). The latency run measured 29 cycles from the last pose word to the
+first strip SRAM write (R51), and the plane's first word leaves a strip bus
+about 500 cycles after that.
+
+16.3 Serializer drain
+---------------------
+
+A lane fills a strip in 25 x 320 / 16 = 500 cycles, so full rate needs each
+serializer to take a strip's 250 words within 500 - 40 = 460 cycles, a
+pace of 25/46, where W = 8 needs 25/96 (section 6). The drain check of the
+derivative (``make w16-drain``) runs the testbench's workload on the
+derivative's RTL at each pace below, with every ``stripN_tready`` paced
+evenly as in section 6, and reads ``STATUS.stalled`` after each run. It
+holds the plane time at the needed pace to within 8 cycles of full rate.
+All nine runs passed the testbench, with the figures below (R51).
+
+.. table:: Plane time and stall flag against serializer pace, W = 16, R51
+
+   ===============  ======  ============  ===========
+   Pace             Duty    Plane cycles  ``stalled``
+   ===============  ======  ============  ===========
+   1/1              1.0000  16,003        0
+   3/5              0.6000  16,004        0
+   25/46 (needed)   0.5435  16,004        0
+   27/50            0.5400  16,004        0
+   53/100           0.5300  16,004        1
+   13/25            0.5200  16,093        1
+   1/2              0.5000  16,384        1
+   1/3              0.3333  24,000        1
+   1/4              0.2500  32,000        1
+   ===============  ======  ============  ===========
+
+Plane time starts to be lost between 53/100 and 13/25. ``STATUS.stalled``
+first reads 1 at 53/100, where the plane time is still that of full rate,
+so at W = 16 too the bit shows the strip buffering used up before any plane
+is late (section 15.2). At the needed pace it stays 0. The W = 8 figures
+of sections 6 and 15.3 are unchanged.
+
+17. Not measured
 ================
 
 The items below were not measured.

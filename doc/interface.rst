@@ -16,8 +16,9 @@ Software sets the fill value and the enable through APB and reads status and
 counters there. The run width W, the number of output bits that each lane
 makes per cycle, is 8 in this build and can be read in ``ID.run_width``. Figures
 that depend on it are given for W = 8. This description covers revisions 01h
-and 02h, which differ only in two register fields (section 7.5). The block has
-the interfaces below.
+and 02h, which differ only in two register fields (section 7.5). The W16
+derivative of release 1.6 is revision 02h built at W = 16, and section 13
+gives where it differs. The block has the interfaces below.
 
 .. table:: Interfaces
 
@@ -771,3 +772,49 @@ derives each of them.
 
 Every budget's early bound is 0, except at ``scan_in``, whose signal may
 arrive up to 0.2 ns before the lane's mean clock arrival.
+
+13. W16 derivative
+==================
+
+The W16 derivative is the block of revision 02h built at W = 16. At the
+ports and registers it differs from revision 02h only as below. Every other
+port, register, field, transfer rule, reset effect and budget of this
+description holds for it unchanged, and so do the lane's ports, protocol and
+budgets of section 12 with W = 16.
+
+.. table:: Differences of the W16 derivative
+
+   ===========================================  ==================  ==================
+   Item                                         Revision 02h        W16 derivative
+   ===========================================  ==================  ==================
+   ``ID``                                       0x5057_0208         0x5057_0210
+   ``ID.run_width``                             08h                 10h
+   lane ``run_data``                            8 bits              16 bits
+   cycles of runs a plane                       32,000              16,000
+   source beats used by the lanes               one every two       one every cycle
+                                                cycles
+   first strip word after a plane's first runs  1,000 cycles        500 cycles
+   unpromised strip space of a quarter after    1,968 runs          968 runs
+   the core reset
+   ===========================================  ==================  ==================
+
+At W = 16 a lane spends 20 cycles on an output row, the same as the 20
+beats of a source row, and the intake takes at most one beat a cycle. The
+source must therefore offer a beat in every cycle for the planes to run at
+full rate. The window's lead over the lanes is built only before the first
+plane and in the gaps between planes, so a cycle in which the source offers
+no beat, at a row end or a plane boundary as much as inside a row, cannot be
+made up later and lengthens the plane. One missed beat a row would add 800
+cycles to a plane. ``src_tready`` is low only in the cases of section 3.3.
+
+A strip fills in 25 x 320 / 16 = 500 cycles, so the first word of a plane
+leaves each bus 500 cycles after the plane's first runs. Full rate needs
+each serializer to take a strip's 250 words within 460 cycles, a pace of
+25/46, and the integration notes (section 16) give the plane time at other
+paces.
+
+``STATUS.stalled`` works as section 7.4 gives. A quarter leaves the core
+reset with unpromised space for 968 runs, two strips of 500 runs less the
+lane's 32 credits, so no credit can be held back before some quarter has
+captured 969 runs after the release. A read made as soon as the core-side
+registers respond again therefore reads ``stalled`` = 0.

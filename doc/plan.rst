@@ -1103,6 +1103,8 @@ repairs added.
    whole, four lanes and top  150,925    174,839
    =========================  =========  =======
 
+The size of the W16 derivative is given in section 12.7.
+
 11. Revision 02h
 ================
 
@@ -1237,3 +1239,224 @@ The changed masks are counted against the base's GDS by layer
 instance or a layer outside Metal1 to Metal5 and their vias. Metal1 to
 Metal5 and Via1 to Via4 change, 9 masks, where Metal1 and Via1 take the
 landings on the spare cells' pins.
+
+12. W16 derivative
+==================
+
+Release 1.6 adds a derivative of the block at the planned run width, W = 16,
+with the function of revision 02h. A plane takes about 16,000 cycles instead
+of 32,000, and each lane holds more cells. The base stays as released. It is
+built at W = 8 by the rule of section 10, its revisions 01h and 02h keep
+building from their own sources, and ``make base-same`` holds their DEF and
+GDS to the SHA-256 sums of release 1.5.
+
+12.1 Names and build
+--------------------
+
+The derivative keeps the module and instance names of the base and takes
+sign-off level names of its own, as listed below.
+
+.. table:: Base and derivative
+
+   =====================  =====================================  ==========================================
+   Item                   Base, releases 1.4 and 1.5             W16 derivative
+   =====================  =====================================  ==========================================
+   sign-off levels        ``pwu_lane``, ``pwu_top``,             ``pwu_lane_w16``, ``pwu_top_w16``
+                          ``pwu_top_02h``
+   configurations         ``signoff/pwu_lane.toml``,             ``signoff/pwu_lane_w16.toml``,
+                          ``signoff/pwu_top.toml``,              ``signoff/pwu_top_w16.toml``
+                          ``signoff/pwu_top_02h.toml``
+   modules, instances     ``pwu_lane``, ``pwu_top``,             the same
+                          ``u_lane0`` to ``u_lane3``
+   ``RUN_WIDTH``          8                                      16, set in a build copy of ``pwu_pkg``
+   function and ``ID``    01h (0x5057_0108), 02h (0x5057_0208)   02h, 0x5057_0210
+   RTL                    ``rtl/``, and ``eco/rtl.patch`` for    ``rtl/`` with ``eco/rtl.patch``
+                          02h
+   testbench              locked, and ``eco/bench.patch`` for    locked, with ``eco/bench.patch`` and then
+                          02h                                    ``w16/bench.patch``
+   cases                  ``tests/cases``                        ``tests/cases_w16``
+   limits                 locked                                 locked, copied unchanged from the base
+   =====================  =====================================  ==========================================
+
+``make w16-tree`` copies the project into a build tree
+(``build/w16/tree``), applies ``eco/rtl.patch``, ``eco/bench.patch`` and
+``w16/bench.patch`` there and sets ``RUN_WIDTH`` to 16 in the copy's
+package. Every rule of the base then runs in that tree unchanged and writes
+its files under ``build/w16``. The derivative's own layout settings, in
+``w16/flow/lane.tcl`` and ``w16/flow/top.tcl``, are appended to the copy's
+flow configuration (section 12.6). No RTL change was needed at W = 16, so
+there is no ``w16/rtl.patch``. ``ID`` reads 0x5057_0210 (revision 02h, run
+width 10h), and ``STATUS[4]`` (``stalled``) works as section 11.1 gives.
+
+The locked testbench derives its figures from the run width that it reads
+in ``ID``, except for one floor in its ``boundary_reset`` run. That run
+holds quarter 3 and requires the next plane's first strip word at least
+2,000 cycles after the release, which is two strips of 1,000 runs at W = 8
+but four strips at W = 16. ``w16/bench.patch`` gives the floor as
+2 x 25 x 320 / W cycles (2,000 at W = 8, 1,000 at W = 16) and changes
+nothing else (design review, finding DR-28). In R51 the patched run saw the
+first words 1,282, 1,283 and 1,283 cycles after the releases, the patched
+bench at W = 8 gave the figures of revision 02h's bench (``make
+w16-bench-w8``), and the unpatched floor failed at W = 16 on the floor alone
+(``make w16-floor-locked``). The derivative's testbench passed all 13 runs
+on its RTL (``make w16-sim``, R51).
+
+The W = 16 cases are in ``tests/cases_w16``. The locked generator reads the
+run width from the package two folders above itself and writes only into
+its own folder, so ``make w16-cases`` runs it in a copied tree with the
+W = 16 package and copies its output there. ``make w16-cases-check`` runs
+it again and compares the result with the committed cases byte for byte
+(design review, finding DR-30). In the build tree the model's tests give 34
+passes and one failure, ``test_default_width_is_package_width``, because
+the locked model's default run width is 8 (R51). ``make w16-model`` accepts
+that failure alone.
+
+12.2 Latency
+------------
+
+At W = 16 the first 32-bit strip word takes two runs, so word assembly
+takes one cycle instead of three and the table of section 7 gives 29
+cycles. The W = 16 column of that table is below.
+
+.. table:: Latency at W = 16
+
+   ================================================  ======
+   Step                                              Cycles
+   ================================================  ======
+   pose input register and commit                    2
+   plane start, top launch and lane capture          2
+   run issue                                         1
+   first run's Dn                                    1
+   reciprocal                                        8
+   first run's Nu and Nv, beside the reciprocal      3
+   products and differences                          3
+   forward-difference offsets                        1
+   window address and bank select                    1
+   SRAM read and read register                       2
+   gather                                            1
+   lane output register and top capture              2
+   word assembly (second run of the first word)      1
+   strip SRAM write                                  1
+   total                                             29
+   reserve                                           3
+   ================================================  ======
+
+The latency run measured 29 cycles at W = 16 (R51), against the limit of
+32. No stage was added for the gathers or the expansion (section 12.5), so
+the 3 cycles of reserve are unused.
+
+12.3 Throughput
+---------------
+
+A lane makes 16 output bits a run, so a plane is 16,000 runs a lane
+(320 columns x 800 rows / 16) at one run a cycle. The throughput goal holds
+plane_cycles x run_width to at most 258,560, which allows 16,160 cycles a
+plane at W = 16. The plane gap and every other wait may therefore cost at
+most about 160 cycles a plane.
+
+A source plane is 16,000 beats, and the intake takes at most one beat a
+cycle. A lane spends 20 cycles on an output row (320 / 16), the same as the
+20 beats of a source row. The window's lead over the lanes is therefore
+built only before the first plane and in the plane gaps, and a cycle lost
+on the source path (intake, distributor or window write, at a row end or a
+plane boundary) is lost from the plane. One lost cycle a row would cost 800
+cycles a plane, so the source path must take a beat in every cycle of the
+workload. The workload run measured 16,003 cycles a plane (R51), so
+plane_cycles x run_width is 256,048.
+
+12.4 Strip fill and serializer pace
+-----------------------------------
+
+A lane fills a 25-row strip of 250 words in about 500 cycles
+(25 x 320 / 16), two runs to a word. A serializer at full rate drains a
+strip in 250 cycles, so the ping-pong pair keeps up with the lane. Full
+rate needs each serializer to take a strip's 250 words within the fill time
+less about 40 cycles of turnaround (section 5.4), that is
+25 x 320 / W - 40 cycles. This is 460 cycles at W = 16, a pace of 25/46,
+against 960 cycles and 25/96 at W = 8. The drain check derives the needed
+pace from the run width, and its paces bracket both that pace and the
+points where plane time starts to be lost and where ``STATUS.stalled``
+first sets (design review, finding DR-29). The measured table is in
+section 16.3 of the integration notes.
+
+12.5 Gather and expansion timing
+--------------------------------
+
+At W = 16 the registered 128-bit window read fans out to sixteen two-row
+gathers, twice the load of W = 8, and the forward-difference expansion
+produces sixteen positions a run. The read register could have been
+duplicated so that each copy served eight gathers, but this was not needed.
+The lane's first placed timing, at the slow corner with scan flops, clock
+gates, OCV and uncertainty, had +0.107 ns of setup slack, and +0.333 ns
+once the channel between the SRAM rows was capped (section 12.6). The
+routed lane reached +0.201 ns of setup and +0.092 ns of hold slack in the
+flow's final report (R52). The derivative therefore has no RTL change and
+no added stage.
+
+12.6 Floorplan and outline
+--------------------------
+
+The outline below is the derivative's frozen outline. The lane keeps its
+height of 419.58 um, which the window SRAM block and its channel set, and
+its width follows its netlist with scan at the 62% start. The top's own
+rows start at 64%, and as in section 8 only the west region's width follows
+from that, because the lane stack and the strip SRAM pairs fix the rest.
+The figures below are those of the lane's layout in R52 and the top's in
+R53.
+
+.. table:: Outline of the derivative
+
+   ======================  ======================  ======================
+   Figure                  Lane                    Top
+   ======================  ======================  ======================
+   cells with scan         571,618 um2             225,916 um2 (own)
+   free area               922,156 um2             353,242 um2 (own rows)
+   start utilization       62%                     64%
+   die (um)                3,234.72 x 419.58       3,696.96 x 1,777.44
+   die area                1,357,224 um2           6,571,125 um2
+   ======================  ======================  ======================
+
+At the top the west region is 122.40 um wide, the east region 339.84 um and
+each channel between the lanes 22.68 um, within the 50 um allowed. The die
+has an aspect ratio of 2.08 and stays within 7,000,000 um2.
+
+The sixteen gathers and the expansion sit in the lane's channel between the
+SRAM rows, where the first global route overflowed by 18 tracks (R52). A
+partial placement blockage therefore caps the channel at 55% (setting
+``sram_channel_density``, unset at W = 8), and Metal2 holds back 0.60 of
+its capacity at global route instead of the base lane's 0.65.
+
+The top's final global route needed two settings of the derivative's own
+(R53). Metal2 holds back 0.20 instead of 0.30, because the west die edge
+beside the source pins kept 2 to 7 tracks over, where the broadcast, the
+clock and reset trees and the pins' own wires climb the west region. The
+east reset and scan-enable trees hold each leaf group to 150 um (setting
+``tree_leaf_span``). Placement leaves a few credit registers of the strip
+buffers in the channels between the lanes, 1 to 2 mm west of their strips,
+and a leaf inverter that took one of them with seven loads at the strips
+drove 0.36 pF at 2.2 ns of slew and missed recovery by 1.1 ns at global
+route.
+
+12.7 Size
+---------
+
+Synthesis with the Liberty that sign-off reads gave the cells below, with
+the 24 SRAMs besides (R52, R53).
+
+.. table:: Cells of the derivative after synthesis
+
+   ===========================  =======
+   Level                        Cells
+   ===========================  =======
+   ``pwu_lane``, each           43,107
+   ``pwu_top``, own cells       9,993
+   whole, four lanes and top    182,421
+   ===========================  =======
+
+The lane's cells take 529,968 um2, against 33,206 cells and 415,236 um2 in
+the base lane, which is about 30% more cells and 28% more area. The whole is
+well above the estimate of about 128,000 cells in section 10. The planned
+size of the derivative is its measured size, neither padded nor cut. Its
+limits are the locked limits, copied unchanged from the base, so their cell
+ceilings are the base's. The sign-off results of both levels are in the run
+records.
