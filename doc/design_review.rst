@@ -16,9 +16,12 @@ design review of the architecture plan, DR-14 to DR-18 from a second
 review of the plan, DR-19 to DR-22 from the review of release 1.1's
 coefficient beats (section 4.3), and DR-23 to DR-27 from the review of the
 plan's sections on spare cells and the metal-only change, that is, of the
-spare cells of release 1.4 and of the change that makes release 1.5. Every
-finding held, and every fix is part of the specification. The fix of DR-25
-is built in release 1.5.
+spare cells of release 1.4 and of the change that makes release 1.5.
+DR-28 to DR-31 come from the review of the plan's section on the W16
+derivative of release 1.6 (section 12), read against the locked testbench
+and the design of release 1.5. Every finding held, and every fix is part of
+the specification. The fix of DR-25 is built in release 1.5, and those of
+DR-28 to DR-31 in the derivative.
 
 2. Findings
 ===========
@@ -174,20 +177,53 @@ finding.
                     the base lacks, so its gates cannot be      on the routed base database, and proved     ``equiv`` and ``rtl`` and
                     mapped one for one onto the base netlist.   equal to the patched RTL.                   in ``make equiv-02h``
                                                                                                             (R48, R49)
+   DR-28  high      The locked bench's ``boundary_reset`` run   The derivative's bench patch, applied       ``boundary_reset`` at
+                    holds quarter 3 and then requires the next  after ``eco/bench.patch``, gives the floor  W = 16 (first words
+                    plane's first strip word at least 2,000     as 2 x 25 x 320 / W cycles, 2,000 at W = 8  1,282 to 1,283 cycles
+                    cycles after the release, two strips of     and 1,000 at W = 16, and changes nothing    after the release),
+                    1,000 runs at W = 8. At W = 16 the two      else (section 12.1).                        ``w16-bench-w8``,
+                    strips take 1,000 cycles, and a correct                                                 ``w16-floor-locked``
+                    design sends the word well before 2,000                                                 (R51)
+                    cycles, so the run fails at both levels
+                    for planes 0, 1 and 3.
+   DR-29  medium    The drain check fixed its needed pace at    The needed pace is derived from W as 250    ``w16-drain`` (R51),
+                    25/96 and went from 1/1 straight to 1/2.    words in 25 x 320 / W - 40 cycles, 25/96    its table in the
+                    At W = 16 a plane at 25/96 takes about      at W = 8 and 25/46 at W = 16, and the       integration notes
+                    32,000 cycles and the check fails, while    paces bracket it and the points where       (section 16.3)
+                    1/2 already loses plane time, so the table  plane time is lost and ``STATUS.stalled``
+                    could show neither where plane time starts  sets (section 12.4).
+                    to be lost nor where ``STATUS.stalled``
+                    first sets.
+   DR-30  medium    The locked case generator reads the run     The generator runs in a copied tree with    ``w16-cases-check``,
+                    width from the package two folders above    the W = 16 package, and its output is       a fresh run compared
+                    it and writes only into its own folder.     committed in ``tests/cases_w16`` with the   byte for byte (R51)
+                    Run in place it rewrites the W = 8 cases,   command that writes it (section 12.1).
+                    and run in a build copy it leaves the
+                    W = 16 cases outside the repository.
+   DR-31  low       The envelope run's source pauses of about   A cover count outside the locked testbench  ``w16-retire-wait``
+                    480 to 500 cycles were set at W = 8 to      counts the cycles in which the source       (R51)
+                    drive the window ring to the distributor's  intake holds a beat while the distributor
+                    39-row limit, where DR-3's read and write   withholds the row's write because some
+                    come closest. At W = 16 the source moves    lane has not retired the row 39 rows
+                    in step with the lanes, so no run may       earlier. At least one run must give a
+                    reach the limit and DR-3's case would go    non-zero count.
+                    untested.
    =====  ========  ==========================================  ==========================================  ==========================
 
 The floorplan check is ``scripts/check_floorplan.py``. Its results on the
 placed levels, the placed timing and the later routed and flat timing runs
 are recorded in ``runs/``. Run names in code type are runs of the top-level
-testbench.
+testbench, except those that begin with ``w16-``, which are make targets of
+the derivative.
 
 3. Coverage
 ===========
 
 The runs named above are recorded in ``runs/`` (R03 for the testbench,
 R11 to R14 for the lane's layout, R21 to R30 for the top's, R28 and R32 for
-the release runs of both, and the scan, reset, flat timing, serializer drain
-and proof records). These gaps are known:
+the release runs of both, R51 for the derivative's sources, cases and
+bench, and the scan, reset, flat timing, serializer drain and proof
+records). These gaps are known:
 
 * DR-5 is now met at 64% of the top's own rows. With the coefficients in
   four beats the top placed at 64% (R29) and routed with no overflow (R30),
@@ -223,3 +259,9 @@ and proof records). These gaps are known:
   ``pclk``. The ``apb_reset`` run covers an APB reset within one plane.
 * The window wrapper's assertion for DR-3 and DR-14 is checked in simulation
   only.
+* DR-31 cannot be shown by line and branch coverage. The distributor's grant
+  is a registered AND of four per-lane comparisons, which toggle at row
+  starts in every run whether or not a beat is actually held. The wait is
+  therefore counted by a probe of its own outside the locked testbench
+  (``make w16-retire-wait``), which needs a non-zero count in at least one
+  run, and a broken copy with the condition removed must fail.
