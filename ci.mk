@@ -17,16 +17,17 @@ CI_DIR := build/ci
 CI_TRACKS         := flow w16 function sources
 CI_TRACK_flow     := synth equiv layout gds-same equiv-final early check-floorplan spares routed-slack \
                      views scan-flush xcheck gatesim-final flat-timing change
-CI_TRACK_w16      := w16-synth w16-equiv w16-layout-lane
+CI_TRACK_w16      := w16-synth w16-equiv w16-layout w16-routed-slack w16-views w16-checks
 CI_TRACK_function := function-top formal w16-function-top
 CI_TRACK_sources  := model function-lane serializer-drain change-function w16-model w16-cases w16-bench \
-                     w16-drain w16-function-lane
+                     w16-drain w16-retire-wait w16-function-lane
 
 # Steps in the order of the summary
 CI_STEPS := model function-lane function-top synth equiv layout gds-same equiv-final early \
             check-floorplan spares routed-slack views scan-flush xcheck gatesim-final flat-timing \
             change serializer-drain change-function formal w16-model w16-cases w16-bench \
-            w16-drain w16-function-lane w16-function-top w16-synth w16-equiv w16-layout-lane
+            w16-drain w16-retire-wait w16-function-lane w16-function-top w16-synth w16-equiv w16-layout \
+            w16-routed-slack w16-views w16-checks
 
 # Cores of each track: 8 for the base's flow, whose layout runs 8 threads as
 # the release run does, 4 for the derivative's lane, 2 for the top's
@@ -169,10 +170,21 @@ ci-w16-function-top:
 	signoff run signoff/pwu_top_w16.toml -j $(CI_FUNCTION_TOP_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_DIR)/function_top_w16
 
-# Synthesis, its equivalence and the lane's layout through detailed routing,
-# GDS and views. The derivative's top does not route clean yet.
+# Synthesis, its equivalence, and the layout of both levels through detailed
+# routing and GDS, with the routed slack, the views read back and the
+# checks of the routed netlists that take seconds
 ci-w16-synth: w16-synth
 
 ci-w16-equiv: w16-equiv
 
-ci-w16-layout-lane: w16-layout-lane
+ci-w16-layout: w16-layout
+
+ci-w16-routed-slack: w16-routed-slack
+
+ci-w16-views: w16-views w16-views-check w16-views-check-broken
+
+ci-w16-checks: w16-equiv-final w16-check-floorplan w16-spares w16-spares-broken w16-lane-insertion \
+               w16-lane-insertion-broken
+
+# The distributor's wait on the retire rule, seen in some run at W = 16
+ci-w16-retire-wait: w16-retire-wait w16-retire-wait-broken
