@@ -8,6 +8,13 @@ proc tool_options {step} {
     cts {
       return [list -max_skew $::cts_max_skew]
     }
+    global_place {
+      # Seed of a placement draw
+      if {[info exists ::env(FLOW_PLACE_SEED)] && $::env(FLOW_PLACE_SEED) ne ""} {
+        return [list -random_seed $::env(FLOW_PLACE_SEED)]
+      }
+      return {}
+    }
     place_setup {
       # Only the cells of failing paths, each change timed; without it the
       # repair before routing sizes every cell of the design together
