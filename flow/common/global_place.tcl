@@ -4,6 +4,13 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
+proc tool_options {step} {
+  return {}
+}
+if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
+  source $::env(FLOW_TOOL_HOOKS)
+}
+
 open_stage 3_pdn
 
 # Buffers from synthesis were sized before any cell had a place. Repair
@@ -19,6 +26,7 @@ set options [list -density $place_density -routability_driven]
 if {$place_timing_driven} {
   lappend options -timing_driven
 }
+lappend options {*}[tool_options global_place]
 global_placement {*}$options
 
 # Spare groups join before the scan stitch, so that their flops take a
