@@ -35,7 +35,8 @@ routed database. R48 gives its development runs, whose figures are
 sign-off's whole run with ``--record``, R49 the release run of the lane, the
 base top and the changed top (the row gives the base top's figures, and
 the changed top's are in the record), and R50 the changed top's DRC alone
-with the kit's extra rules.
+with the kit's extra rules. R55 gives eight placement draws of the base top
+through the placement repairs, with no timing.
 
 .. table:: Runs
 
@@ -81,6 +82,7 @@ with the kit's extra rules.
    R48  02h    change, sign-off      +0.133    0         +0.040  0            0    5.733 mm2           d46b2d6
    R49  all    sign-off (whole)      +0.134    0         +0.040  0            0    5.733 mm2           d46b2d6
    R50  02h    DRC, extra rules      n/a       n/a       n/a     n/a          0    5.733 mm2           d46b2d6
+   R55  top    placement draws       n/a       n/a       n/a     n/a          n/a  5.733 mm2           c9da3a6
    ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
 
 2. Records of the project's own checks
@@ -128,4 +130,6 @@ mask-changes-broken``), the equivalence step on the base netlist (``make
 equiv-02h``), the patched testbench on the base RTL and netlist (``make
 eco-sim-base``, ``make eco-gatesim-base``) and on four broken copies of the
 patched RTL (``make eco-sim-broken``), and the drain table without the stall
-figure (``make eco-drain-broken``), all in R48 and R49.
+figure (``make eco-drain-broken``), all in R48 and R49. The table of the
+placement draws failed on a placed DEF cut in half (``make
+placement-draws-broken``, R55).
