@@ -11,6 +11,17 @@ def   = "build/w16/lane/final.def"
 gds   = "build/w16/lane/final.gds"
 
 # ------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------
+
+# Outline at the derivative's RTL freeze: 62% start utilization gives
+# 3,234.72 x 419.58 um (1,357,224 um2); the bound allows 1% for
+# re-derivation from a changed netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 1371000
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 

@@ -14,6 +14,17 @@ def   = "build/w16/top/final.def"
 gds   = "build/w16/top/final.gds"
 
 # ------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------
+
+# Outline at the derivative's RTL freeze: 64% start utilization of the
+# top's own rows gives 3,696.96 x 1,777.44 um (6,571,125 um2); the bound
+# allows 1% for re-derivation from a changed netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 6637000
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
