@@ -16,6 +16,24 @@ pwu_lane,setup_slack_ns,0.256931
 pwu_lane,synth_cells,33206
 pwu_lane,timed_endpoints,10588
 pwu_lane,wire_length_um,1.60776e+06
+pwu_lane_w16,bench_cycles,161854
+pwu_lane_w16,bench_paced_plane_cycles,16384
+pwu_lane_w16,bench_plane_cycles,16003
+pwu_lane_w16,bench_pose_latency_cycles,29
+pwu_lane_w16,bench_run_width,16
+pwu_lane_w16,bench_stalled,0
+pwu_lane_w16,cell_area_um2,615083
+pwu_lane_w16,core_area_um2,1.33198e+06
+pwu_lane_w16,die_area_um2,1.35722e+06
+pwu_lane_w16,excepted_endpoints,0
+pwu_lane_w16,exceptions,3
+pwu_lane_w16,hold_slack_ns,0.090447
+pwu_lane_w16,period_ns,6.45
+pwu_lane_w16,power_mw,62.2992
+pwu_lane_w16,setup_slack_ns,0.205963
+pwu_lane_w16,synth_cells,43107
+pwu_lane_w16,timed_endpoints,12195
+pwu_lane_w16,wire_length_um,2.10547e+06
 pwu_top,bench_cycles,321789
 pwu_top,bench_paced_plane_cycles,32002
 pwu_top,bench_plane_cycles,32003
@@ -55,3 +73,23 @@ pwu_top_02h,setup_slack_ns,0.132863
 pwu_top_02h,synth_cells,10138
 pwu_top_02h,timed_endpoints,15205
 pwu_top_02h,wire_length_um,1.11469e+06
+pwu_top_w16,bench_cycles,161854
+pwu_top_w16,bench_paced_plane_cycles,16384
+pwu_top_w16,bench_plane_cycles,16003
+pwu_top_w16,bench_pose_latency_cycles,29
+pwu_top_w16,bench_run_width,16
+pwu_top_w16,bench_stalled,0
+pwu_top_w16,cell_area_um2,275807
+pwu_top_w16,core_area_um2,6.53667e+06
+pwu_top_w16,die_area_um2,6.57112e+06
+pwu_top_w16,excepted_endpoints,300
+pwu_top_w16,exceptions,12
+pwu_top_w16,hold_slack_ns,0.047134
+pwu_top_w16,lane_bit_cycles,256048
+pwu_top_w16,max_delays_ns,6.45
+pwu_top_w16,period_ns,6.45
+pwu_top_w16,power_mw,281.776
+pwu_top_w16,setup_slack_ns,0.170546
+pwu_top_w16,synth_cells,9993
+pwu_top_w16,timed_endpoints,15200
+pwu_top_w16,wire_length_um,1.1108e+06
