@@ -160,11 +160,17 @@ SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-02h gds-same equiv-final c
                  formal-mutants-broken signoff-slack signoff-ir-split \
                  equiv-02h mask-changes mask-changes-broken views-check-02h scan-flush-02h xcheck-02h \
                  flat-timing-02h flat-timing-signoff-02h eco-sim eco-sim-base eco-sim-broken eco-gatesim \
-                 eco-gatesim-base eco-drain eco-drain-broken
+                 eco-gatesim-base eco-drain eco-drain-broken base-same base-same-broken \
+                 w16-model w16-cases-check w16-sim w16-bench-w8 w16-floor-locked w16-drain w16-retire-wait \
+                 w16-signoff-lane w16-signoff-top w16-gds-same w16-equiv-final w16-check-floorplan \
+                 w16-repairs-top w16-spares w16-spares-broken w16-lane-insertion-broken w16-views-check \
+                 w16-scan-flush w16-xcheck w16-gatesim-final w16-flat-timing w16-flat-timing-signoff \
+                 w16-signoff-slack w16-signoff-ir-split
 
 # Every step runs and is reported, so that one failure does not hide another.
-# The base is built first, then revision 02h on its routed database.
-signoff: layout views layout-02h views-02h change-timing-02h
+# The base is built first, then revision 02h on its routed database, then
+# the W16 derivative in its own tree.
+signoff: layout views layout-02h views-02h change-timing-02h w16-layout w16-views
 	@mkdir -p build/signoff
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

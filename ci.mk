@@ -16,7 +16,7 @@ CI_DIR := build/ci
 # its own tree.
 CI_TRACKS         := flow w16 function sources
 CI_TRACK_flow     := synth equiv layout gds-same equiv-final early check-floorplan spares routed-slack \
-                     views scan-flush xcheck gatesim-final flat-timing change
+                     views scan-flush xcheck gatesim-final flat-timing change base-same
 CI_TRACK_w16      := w16-synth w16-equiv w16-layout w16-routed-slack w16-views w16-checks
 CI_TRACK_function := function-top formal w16-function-top
 CI_TRACK_sources  := model function-lane serializer-drain change-function w16-model w16-cases w16-bench \
@@ -25,7 +25,7 @@ CI_TRACK_sources  := model function-lane serializer-drain change-function w16-mo
 # Steps in the order of the summary
 CI_STEPS := model function-lane function-top synth equiv layout gds-same equiv-final early \
             check-floorplan spares routed-slack views scan-flush xcheck gatesim-final flat-timing \
-            change serializer-drain change-function formal w16-model w16-cases w16-bench \
+            change base-same serializer-drain change-function formal w16-model w16-cases w16-bench \
             w16-drain w16-retire-wait w16-function-lane w16-function-top w16-synth w16-equiv w16-layout \
             w16-routed-slack w16-views w16-checks
 
@@ -148,6 +148,9 @@ ci-change: layout-02h equiv-02h mask-changes mask-changes-broken
 # Revision 02h's testbench on the patched RTL, its new checks failing on the
 # base RTL, and broken copies of the patched RTL rejected
 ci-change-function: eco-sim eco-sim-base eco-sim-broken
+
+# The base's DEF and GDS of the lane and both tops against release 1.5's
+ci-base-same: base-same base-same-broken
 
 # ----------------------------------------------------------------------------
 # W16 derivative
