@@ -905,6 +905,20 @@ buffers among them, span 1,806 um, because the split of the loads by
 halves leaves them in one group whatever cell drives it. The east region thus meets the 69.7% of the margin with no room to
 spare, and the setup slack at the slow corner is not met.
 
+With the east trees in, eight draws of the release layout's global
+placement (seeds 2 to 9, R55) all passed the broadcast check and spread
+over 0.20 point in the own rows (69.60% to 69.80%), 0.83 point in the west
+region (68.33% to 69.16%) and 0.28 point in the east region (69.54% to
+69.82%). The west region's spread comes from cells that the draws place
+in the channels. Every draw holds every region under 70%, but the margin
+taken as the largest spread is 0.83 point, so the 0.3-point margin no
+longer holds, and the fullest east draw, which carries a tenth east spare
+group, is 0.12 point over 69.7%.
+
+The tree builder can hold the east trees' first-level groups to a span
+(``tree_leaf_span``), which splits such a group. It is unset for the base,
+and the W16 derivative sets it (section 12.6).
+
 8.3 Spare cells
 ---------------
 
