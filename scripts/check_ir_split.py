@@ -17,7 +17,9 @@ if len(sys.argv) != 3:
 drops = {}
 for path in sys.argv[1:]:
     report = json.loads(Path(path).read_text())
-    name = report["name"]
+    # The design's top module names the level, so a derivative's levels
+    # (pwu_lane_w16, pwu_top_w16) take the base's shares
+    name = report["top"]
     check = report["checks"].get("ir")
     figure = report["figures"].get("ir_drop_pct")
     if check is None or figure is None:
