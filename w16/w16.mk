@@ -163,9 +163,10 @@ w16-signoff-record: w16-layout
 	signoff run signoff/pwu_top_w16.toml --record --out $(W16_SIGNOFF)/pwu_top
 
 # Pictures of the derivative's routed levels, made in the tree and copied
-# beside the base's. The tree holds a copy of the base's picture, which is
-# removed first so that it is never taken for the derivative's.
+# beside the base's. A picture left in the tree is removed first, so that a
+# failed drawing, which only warns, is never copied.
 runs/pwu_lane_w16_routed.png runs/pwu_top_w16_routed.png: runs/pwu_%_w16_routed.png: w16-layout
 	rm -f $(W16_TREE)/runs/pwu_$*_routed.png
+	mkdir -p $(W16_TREE)/runs
 	+$(W16_MAKE) runs/pwu_$*_routed.png
 	cp $(W16_TREE)/runs/pwu_$*_routed.png $@
