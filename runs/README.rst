@@ -35,7 +35,10 @@ routed database. R48 gives its development runs, whose figures are
 sign-off's whole run with ``--record``, R49 the release run of the lane, the
 base top and the changed top (the row gives the base top's figures, and
 the changed top's are in the record), and R50 the changed top's DRC alone
-with the kit's extra rules. R55 gives eight placement draws of the base top
+with the kit's extra rules. Rows marked w16 are the W16 derivative: R51 its
+sources, cases and testbench runs, R52 its lane (L) and R53 its top (T) from
+synthesis to sign-off with ``--record``, and R54 the project's own checks
+on its routed levels with the flat run on sign-off's parasitics. R55 gives eight placement draws of the base top
 through the placement repairs, with no timing.
 
 .. table:: Runs
@@ -82,6 +85,10 @@ through the placement repairs, with no timing.
    R48  02h    change, sign-off      +0.133    0         +0.040  0            0    5.733 mm2           d46b2d6
    R49  all    sign-off (whole)      +0.134    0         +0.040  0            0    5.733 mm2           d46b2d6
    R50  02h    DRC, extra rules      n/a       n/a       n/a     n/a          0    5.733 mm2           d46b2d6
+   R51  w16    testbench, W = 16     n/a       n/a       n/a     n/a          n/a  n/a                 ef5f262
+   R52  w16 L  sign-off (whole)      +0.206    0         +0.090  0            0    1.357 mm2           ef5f262
+   R53  w16 T  sign-off (whole)      +0.171    0         +0.047  0            0    6.571 mm2           ef5f262
+   R54  w16    own checks, flat      +0.171    0         +0.047  n/a          n/a  6.571 mm2           a760bf6
    R55  top    placement draws       n/a       n/a       n/a     n/a          n/a  5.733 mm2           c9da3a6
    ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
 
@@ -105,6 +112,9 @@ recorded in R48. ``pwu_lane_placed.png``,
 are pictures of the layouts of R45 and R46, which are the same (made by
 ``make layout``, ``make runs/pwu_lane_routed.png`` and ``make
 runs/pwu_top_routed.png``). The routed pictures ring each spare group.
+``pwu_lane_w16_routed.png`` and ``pwu_top_w16_routed.png`` are the routed
+levels of the W16 derivative of R52 and R53, made by ``make
+runs/pwu_lane_w16_routed.png`` and ``make runs/pwu_top_w16_routed.png``.
 
 Each of the project's own checks was seen to fail once on a bad input: the
 floorplan check on a crowded floorplan and on a turned SRAM, the scan flush
