@@ -1451,6 +1451,13 @@ and a leaf inverter that took one of them with seven loads at the strips
 drove 0.36 pF at 2.2 ns of slew and missed recovery by 1.1 ns at global
 route.
 
+After the placement repairs the top's own rows hold 69.96%, the west region
+68.8% and the east region 69.99% (R53). Eight placement draws with the
+final trees spread over 0.09 point in the own rows, 0.37 in the west region
+and 0.20 in the east, and two of them put the east region at 70.08% and
+70.09% (R54). The outline thus meets the 70% ceiling with no margin for the
+draws' spread. A wider east region would take the top's start below 64%.
+
 12.7 Size
 ---------
 

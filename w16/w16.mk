@@ -121,7 +121,8 @@ W16_TREE_STEPS := synth equiv layout views layout-lane equiv-final check-floorpl
                   spares-broken lane-insertion lane-insertion-broken gds-same gds-same-broken \
                   views-check views-check-broken scan-flush scan-flush-broken xcheck xcheck-broken \
                   gatesim-final gatesim-final-broken flat-timing flat-timing-signoff signoff-slack \
-                  signoff-ir-split scan-enable-top placement-draws placement-draws-broken
+                  signoff-ir-split scan-enable-top placement-draws placement-draws-broken \
+                  formal formal-mutants-broken
 
 .PHONY: $(addprefix w16-,$(W16_TREE_STEPS)) w16-model w16-early w16-routed-slack \
         w16-signoff-lane w16-signoff-top w16-signoff-record
