@@ -16,11 +16,11 @@ CI_DIR := build/ci
 # its own tree.
 CI_TRACKS         := flow w16 function sources
 CI_TRACK_flow     := synth equiv layout gds-same equiv-final early check-floorplan spares routed-slack \
-                     views scan-flush xcheck gatesim-final flat-timing change base-same
-CI_TRACK_w16      := w16-synth w16-equiv w16-layout w16-routed-slack w16-views w16-checks
-CI_TRACK_function := function-top formal w16-function-top
+                     views scan-flush xcheck gatesim-final flat-timing change base-same w16-function-lane
+CI_TRACK_w16      := w16-synth w16-equiv w16-layout w16-routed-slack w16-views w16-checks w16-function-top
+CI_TRACK_function := function-top formal
 CI_TRACK_sources  := model function-lane serializer-drain change-function w16-model w16-cases w16-bench \
-                     w16-drain w16-retire-wait w16-function-lane
+                     w16-drain w16-retire-wait
 
 # Steps in the order of the summary
 CI_STEPS := model function-lane function-top synth equiv layout gds-same equiv-final early \
@@ -30,9 +30,11 @@ CI_STEPS := model function-lane function-top synth equiv layout gds-same equiv-f
             w16-routed-slack w16-views w16-checks
 
 # Cores of each track: 8 for the base's flow, whose layout runs 8 threads as
-# the release run does, 4 for the derivative's lane, 2 for the top's
-# function checks and 2 for the lane's. A step runs under a make of its
-# own, with CI_JOBS_STEP jobs where that is set.
+# the release run does, 4 for the derivative's layout, 2 for the top's
+# function checks and 2 for the sources. The derivative's function checks,
+# the longest steps, run last in the two layout tracks on 4 cores each. A
+# step runs under a make of its own, with CI_JOBS_STEP jobs where that is
+# set.
 CI_THREADS_w16         := 4
 CI_JOBS_gatesim-final  := 2
 CI_JOBS_flat-timing    := 4
@@ -40,6 +42,7 @@ CI_FLAT_THREADS        := 1
 CI_FUNCTION_TOP_CORES  := 2
 CI_JOBS_formal         := 2
 CI_FUNCTION_LANE_CORES := 2
+CI_W16_FUNCTION_CORES  := 4
 
 .PHONY: ci $(addprefix ci-track-,$(CI_TRACKS)) $(addprefix ci-step-,$(CI_STEPS)) $(addprefix ci-,$(CI_STEPS))
 
@@ -165,12 +168,12 @@ ci-w16-bench: w16-sim w16-floor-locked w16-floor-locked-broken w16-bench-w8 w16-
 
 ci-w16-drain: w16-drain w16-drain-broken
 
-ci-w16-function-lane:
-	signoff run signoff/pwu_lane_w16.toml -j $(CI_FUNCTION_LANE_CORES) --only lock,design,bench,coverage,mutants \
+ci-w16-function-lane: w16-tree
+	signoff run signoff/pwu_lane_w16.toml -j $(CI_W16_FUNCTION_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_DIR)/function_lane_w16
 
-ci-w16-function-top:
-	signoff run signoff/pwu_top_w16.toml -j $(CI_FUNCTION_TOP_CORES) --only lock,design,bench,coverage,mutants \
+ci-w16-function-top: w16-tree
+	signoff run signoff/pwu_top_w16.toml -j $(CI_W16_FUNCTION_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_DIR)/function_top_w16
 
 # Synthesis, its equivalence, and the layout of both levels through detailed
