@@ -69,7 +69,15 @@ commit ef5f262 from 16:06 UTC, in 2,775 s, and wrote the lane's rows of
    SIGNOFF PASS pwu_lane_w16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The die-area goal of the frozen outline (1,371,000 um2) was added to the
-configuration after this run, and was not yet judged by a whole run.
+configuration after this run, and was not yet judged by a whole run. A second whole run without
+``--record`` (``make w16-signoff-lane``, commit d7b8931, from 18:30 UTC)
+judged it and compared every recorded figure:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pwu_lane_w16: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 .. table:: Sign-off of the W16 lane, R52
 

@@ -96,7 +96,16 @@ ef5f262 after the lane, in 828 s:
    SIGNOFF OPEN pwu_top_w16 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
 
 The goals included the frozen outline's die goal of 6,637,000 um2, which
-the configuration gained before this run.
+the configuration gained before this run. A second whole run without
+``--record`` (``make w16-signoff-top``, commit d7b8931) compared every
+recorded figure:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 870 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF OPEN pwu_top_w16 (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
 
 .. table:: Sign-off of the W16 top, R53, beside the base top of R49
 

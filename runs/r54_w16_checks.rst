@@ -158,3 +158,24 @@ After the placement stage gained its seed option (commits 406fbdd and
 bf523cc), ``make w16-layout w16-views`` at 8 threads rebuilt both levels
 from global placement. The DEF and GDS of the lane and the top were the
 same byte for byte as those that R52 and R53 signed off.
+
+7. Proofs
+=========
+
+``make w16-formal`` ran the project's proofs in the derivative's tree, on
+the W = 16 RTL, beside sign-off runs. The pose commit and coefficient beat
+proofs and their covers passed, and so did the proofs that stand in for
+the top's surviving mutants 7 (read request sync) and 92 (plane start),
+with the core reset release and the coefficient ready facts that they
+rest on. The proof for mutant 17 (the lane's unreset ``credit_east``) ran
+to its time-out of 900 s without a result, so it is undecided at W = 16:
+
+.. code-block:: text
+
+   [build/formal/east_credit_prove] summary: engine_0 (abc pdr -l) did not return a status
+   [build/formal/east_credit_prove] DONE (TIMEOUT, rc=8)
+
+The make stopped there, and the window bound, coefficient ready and plane
+start proofs were then run on their own with ``-k``: all passed. The
+seeded faults of the proofs (``w16-formal-mutants-broken``) were not run
+at W = 16.
