@@ -24,6 +24,38 @@ $(ECO_SRC)/rtl.stamp: $(wildcard rtl/*.sv) eco/rtl.patch
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Revision 03h sources
+# ----------------------------------------------------------------------------
+
+# Revision 02h's copies with eco/rtl_03h.patch and eco/bench_03h.patch on
+# top: the core-in-reset flag, read_hold and cfg_data mended, ID 03h
+ECO3_SRC       := build/eco/src_03h
+ECO3_RTL_FILES := $(patsubst $(ECO_SRC)/%,$(ECO3_SRC)/%,$(ECO_RTL_FILES)) $(ECO3_SRC)/rtl/pwu_reset_flag_sync.sv
+ECO3_TB        := $(ECO3_SRC)/tb
+
+.PHONY: eco-rtl-03h eco-bench-03h
+
+eco-rtl-03h: $(ECO3_SRC)/rtl.stamp
+
+eco-bench-03h: $(ECO3_SRC)/bench.stamp
+
+$(ECO3_SRC)/rtl.stamp: $(ECO_SRC)/rtl.stamp eco/rtl_03h.patch
+	rm -rf $(ECO3_SRC)/rtl
+	mkdir -p $(ECO3_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO3_SRC)/rtl
+	patch -p1 -s -d $(ECO3_SRC) < eco/rtl_03h.patch
+	touch $@
+
+$(ECO3_SRC)/bench.stamp: $(ECO_SRC)/bench.stamp eco/bench_03h.patch
+	rm -rf $(ECO3_TB) $(ECO3_SRC)/model $(ECO3_SRC)/tests
+	mkdir -p $(ECO3_SRC)
+	cp -r $(ECO_SRC)/tb $(ECO3_TB)
+	cp -r $(ECO_SRC)/model $(ECO3_SRC)/model
+	cp -r $(ECO_SRC)/tests $(ECO3_SRC)/tests
+	patch -p1 -s -d $(ECO3_SRC) < eco/bench_03h.patch
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Changed top on the routed base
 # ----------------------------------------------------------------------------
 
