@@ -17,6 +17,7 @@ include tools/layout.mk
 -include tools/checks.mk
 include eco/eco.mk
 include eco/bench.mk
+include eco/revision_03h.mk
 include w16/w16.mk
 -include tools/eco.mk
 

@@ -32,6 +32,7 @@
     "files": [
       "build/w16/tree/rtl/pwu_ram_1p.sv",
       "build/w16/tree/rtl/pwu_sync.sv",
+      "build/w16/tree/rtl/pwu_reset_flag_sync.sv",
       "build/w16/tree/rtl/pwu_src_intake.sv",
       "build/w16/tree/rtl/pwu_pose_intake.sv",
       "build/w16/tree/rtl/pwu_row_dist.sv",

@@ -6,6 +6,7 @@
     "build/w16/tree/rtl/pwu_ram_2p.sv",
     "build/w16/tree/rtl/pwu_ram_1p.sv",
     "build/w16/tree/rtl/pwu_sync.sv",
+    "build/w16/tree/rtl/pwu_reset_flag_sync.sv",
     "build/w16/tree/rtl/pwu_lane_ctrl.sv",
     "build/w16/tree/rtl/pwu_recip.sv",
     "build/w16/tree/rtl/pwu_hom_eval.sv",

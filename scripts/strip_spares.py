@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 """Write a netlist without its spare cells, after showing that they are unread.
 
-Usage: strip_spares.py NETLIST PREFIX [CHANGE_LIST] > STRIPPED
+Usage: strip_spares.py NETLIST PREFIX [CHANGE_LIST ...] > STRIPPED
 
 A spare's output may drive nothing, another spare's input, or through
 buffers and inverters only scan data pins (SCD) and scan_out. Those pins are not read
@@ -12,8 +12,9 @@ while scan_en is 0, which is how the routed netlist is compared with the
 synthesized one. Any other load stops the script with exit status 1. Each
 chain is closed around its spare flops, from the flop's SCD net to its Q net.
 
-With a change list, the spares that it uses stay, with the tie cells that
-feed them, and a spare flop that it names as a register takes that name.
+With change lists, the spares that they use stay, with the tie cells that
+feed them, and a spare flop that a list names as a register takes that name.
+A spare tie whose net a list gives to a base pin stays too.
 """
 
 import re
@@ -26,10 +27,15 @@ REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: strip_spares.py NETLIST PREFIX [CHANGE_LIST]")
+    if len(sys.argv) < 3:
+        sys.exit("usage: strip_spares.py NETLIST PREFIX [CHANGE_LIST ...]")
     path, prefix = sys.argv[1:3]
-    used, registers = read_change_list(sys.argv[3]) if len(sys.argv) == 4 else (set(), {})
+    used, registers, tie_nets = set(), {}, set()
+    for list_path in sys.argv[3:]:
+        list_used, list_registers, list_ties = read_change_list(list_path)
+        used |= list_used
+        registers.update(list_registers)
+        tie_nets |= list_ties
     text = open(path).read()
     spare_name = re.compile(rf"^{re.escape(prefix)}_[a-z]+_\d+_\w+$")
 
@@ -56,7 +62,7 @@ def main():
     kept_nets = {net for i in spares if i[3] in used for pin, net in i[4].items() if pin not in OUTPUTS}
     kept = set(used)
     for _, _, cell, name, pins in spares:
-        if cell.startswith("sg13g2_tie") and any(net in kept_nets for net in pins.values()):
+        if cell.startswith("sg13g2_tie") and any(net in kept_nets | tie_nets for net in pins.values()):
             kept.add(name)
     spares = [i for i in spares if i[3] not in kept]
     spare_names = {i[3] for i in spares}
@@ -113,8 +119,9 @@ def main():
 
 
 def read_change_list(path):
-    """Used spares, and the register name of each used spare flop"""
-    used, registers = set(), {}
+    """Used spares, the register name of each used spare flop, and spare ties
+    that re-drive base pins"""
+    used, registers, tie_nets = set(), {}, set()
     for line in open(path):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
@@ -123,9 +130,11 @@ def read_change_list(path):
             used.add(fields[1])
         elif fields[0] == "register":
             registers[fields[1]] = fields[2]
-    if not used:
-        sys.exit(f"{path}: no used spares")
-    return used, registers
+        elif fields[0] == "redrive" and re.fullmatch(r"spare_\w+_(high|low)", fields[4]):
+            tie_nets.add(fields[4])
+    if not used and not tie_nets:
+        sys.exit(f"{path}: no used spares or ties")
+    return used, registers, tie_nets
 
 
 if __name__ == "__main__":

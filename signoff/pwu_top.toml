@@ -117,32 +117,32 @@ reason = "each raw reset clears only its two-stage synchronizer, which releases 
 scheme = "reset"
 from   = ["u_core_reset_sync.sync"]
 modes  = ["func"]
-reason = "the core reset clears the pclk synchronizer of the core-in-reset flag, which releases two pclk edges after the core"
+reason = "the core reset clears both pclk stages of the core-in-reset flag at its assertion, so pclk registers read the assertion at once and unsynchronized, a fault of this revision that revision 03h mends; the release is read on the second pclk edge after the core"
 
 # Configuration and read handshakes
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_regs.cfg_request", "u_apb_regs.cfg_ack", "u_apb_regs.read_request", "u_apb_regs.read_ack"]
 modes  = ["func"]
-reason = "four-phase request and acknowledge, each through a two-stage synchronizer"
+reason = "four-phase request and acknowledge, each through a two-stage synchronizer; a reset of either side clears its own half at once, and the other side takes that through the same synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.cfg_data"]
 modes  = ["func"]
-reason = "configuration held in pclk while cfg_request is high, loaded in clk on the synchronized request"
+reason = "configuration held in pclk while cfg_request is high, loaded in clk on the synchronized request; an APB reset clears it at once, also while clk loads it, a fault of this revision that revision 03h mends"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.read_select"]
 modes  = ["func"]
-reason = "register select held in pclk while read_request is high, used in clk on the synchronized request"
+reason = "register select held in pclk while read_request is high, used in clk on the synchronized request; an APB reset clears it at once, and what clk loads then answers a request that the reset abandoned, which is never returned because the next read waits for the old acknowledge to fall"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.read_hold"]
 modes  = ["func"]
-reason = "read data held in clk while read_ack is high, taken in pclk on the synchronized acknowledge"
+reason = "read data held in clk while read_ack is high, taken in pclk on the synchronized acknowledge; a core reset clears it at once, also while pclk takes it, a fault of this revision that revision 03h mends"
 
 # Scan shift
 [[crossing]]

@@ -141,32 +141,32 @@ reason = "each raw reset clears only its two-stage synchronizer, which releases 
 scheme = "reset"
 from   = ["u_core_reset_sync.sync"]
 modes  = ["func"]
-reason = "the core reset clears the pclk synchronizer of the core-in-reset flag, which releases two pclk edges after the core"
+reason = "the core reset clears only the first pclk stage of the core-in-reset flag, at its assertion, and that stage releases on the first pclk edge after the core; the second stage has no reset, so pclk registers read the assertion from the first pclk edge after it and the release from the second, both at pclk edges"
 
 # Configuration and read handshakes
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_regs.cfg_request", "u_apb_regs.cfg_ack", "u_apb_regs.read_request", "u_apb_regs.read_ack"]
 modes  = ["func"]
-reason = "four-phase request and acknowledge, each through a two-stage synchronizer"
+reason = "four-phase request and acknowledge, each through a two-stage synchronizer; a reset of either side clears its own half at once, and the other side takes that through the same synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.cfg_data"]
 modes  = ["func"]
-reason = "configuration held in pclk while cfg_request is high, loaded in clk on the synchronized request"
+reason = "configuration held in pclk while cfg_request is high, loaded in clk on the synchronized request; it has no reset, so an APB reset cannot change it while clk loads it"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.read_select"]
 modes  = ["func"]
-reason = "register select held in pclk while read_request is high, used in clk on the synchronized request"
+reason = "register select held in pclk while read_request is high, used in clk on the synchronized request; an APB reset clears it at once, and what clk loads then answers a request that the reset abandoned, which is never returned because the next read waits for the old acknowledge to fall"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.read_hold"]
 modes  = ["func"]
-reason = "read data held in clk while read_ack is high, taken in pclk on the synchronized acknowledge"
+reason = "read data held in clk while read_ack is high, taken in pclk on the synchronized acknowledge; it has no reset, so a core reset cannot change it while pclk takes it"
 
 # Scan shift
 [[crossing]]
