@@ -49,7 +49,13 @@ foreach inst [$block getInsts] {
 }
 
 # Each net's loads go in groups of pins that lie close together on one
-# instance, each group on a tie cell of its own beside it
+# instance, each group on a tie cell of its own beside it. With
+# tie_cell_span, standard cells in one square of that side share a group
+# too, since one tie a cell costs a cell a load.
+set cell_span 0
+if {[info exists tie_cell_span]} {
+  set cell_span [expr {int($tie_cell_span * $dbu)}]
+}
 set ties 0
 set groups 0
 foreach entry $tie_nets {
@@ -58,7 +64,13 @@ foreach entry $tie_nets {
   set by_inst [dict create]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      dict lappend by_inst [[$iterm getInst] getName] [concat [tie_site $iterm] [list $iterm]]
+      set inst [$iterm getInst]
+      set site [tie_site $iterm]
+      set bucket [$inst getName]
+      if {$cell_span > 0 && ![[$inst getMaster] isBlock]} {
+        set bucket "cells [expr {[lindex $site 0] / $cell_span}] [expr {[lindex $site 1] / $cell_span}]"
+      }
+      dict lappend by_inst $bucket [concat $site [list $iterm]]
     }
   }
   set loads {}

@@ -16,3 +16,9 @@ set route_adjustments    {Metal2 0.20 Metal3 0.30 Metal4 0.05 Metal5 0.05 TopMet
 # the strips drove 0.36 pF at 2.2 ns of slew and missed recovery by 1.1 ns at
 # global route. The east trees' first level is held to groups of 150 um.
 set tree_leaf_span       150
+
+# Revision 03h's register file holds 35 registers without reset, whose reset
+# pins took a tie cell each (35 cells, 255 um2) and the own rows from 69.96%
+# to 70.02% after the placement repairs. Standard cells in one 50 um square
+# share a tie.
+set tie_cell_span        50
