@@ -145,12 +145,14 @@ ci-serializer-drain: serializer-drain
 # Revision 02h on the routed base: the change stage, its equivalence with
 # the patched RTL (and the base's failure of it), the masks it changes and
 # sign-off's frozen check
-ci-change: layout-02h equiv-02h mask-changes mask-changes-broken
+ci-change: layout-02h equiv-02h mask-changes mask-changes-broken layout-03h equiv-03h mask-changes-03h
 	signoff run signoff/pwu_top_02h.toml --only frozen --out $(CI_DIR)/frozen_02h
+	signoff run signoff/pwu_top_03h.toml --only frozen --out $(CI_DIR)/frozen_03h
 
 # Revision 02h's testbench on the patched RTL, its new checks failing on the
-# base RTL, and broken copies of the patched RTL rejected
-ci-change-function: eco-sim eco-sim-base eco-sim-broken
+# base RTL, and broken copies of the patched RTL rejected; revision 03h's
+# testbench on its RTL
+ci-change-function: eco-sim eco-sim-base eco-sim-broken eco-sim-03h
 
 # The base's DEF and GDS of the lane and both tops against release 1.5's
 ci-base-same: base-same base-same-broken
