@@ -20,6 +20,7 @@ include eco/bench.mk
 include eco/revision_03h.mk
 include w16/w16.mk
 -include tools/eco.mk
+-include tools/reset_crossing.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
