@@ -151,8 +151,8 @@ ci-change: layout-02h equiv-02h mask-changes mask-changes-broken layout-03h equi
 
 # Revision 02h's testbench on the patched RTL, its new checks failing on the
 # base RTL, and broken copies of the patched RTL rejected; revision 03h's
-# testbench on its RTL
-ci-change-function: eco-sim eco-sim-base eco-sim-broken eco-sim-03h
+# testbench on its RTL, and the reset crossing test on revisions 03h and 02h
+ci-change-function: eco-sim eco-sim-base eco-sim-broken eco-sim-03h reset-crossing reset-crossing-broken
 
 # The base's DEF and GDS of the lane and both tops against release 1.5's
 ci-base-same: base-same base-same-broken
@@ -192,7 +192,7 @@ ci-w16-routed-slack: w16-routed-slack
 ci-w16-views: w16-views w16-views-check w16-views-check-broken
 
 ci-w16-checks: w16-equiv-final w16-check-floorplan w16-spares w16-spares-broken w16-lane-insertion \
-               w16-lane-insertion-broken
+               w16-lane-insertion-broken w16-reset-crossing
 
 # The distributor's wait on the retire rule, seen in some run at W = 16
 ci-w16-retire-wait: w16-retire-wait w16-retire-wait-broken

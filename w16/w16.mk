@@ -141,6 +141,12 @@ w16-model: w16-tree
 	  grep -q -E '^FAILED tests/model/test_model.py::test_default_width_is_package_width' ../model.log && \
 	  test $$(grep -c '^FAILED' ../model.log) -eq 1 && grep -q -E '^1 failed, [0-9]+ passed' ../model.log
 
+# The register file's reset crossing test on the derivative's RTL
+.PHONY: w16-reset-crossing
+w16-reset-crossing: w16-tree
+	$(MAKE) --no-print-directory reset-crossing RESET_CROSSING_RTL=$(W16_TREE)/rtl \
+	  RESET_CROSSING_DIR=$(W16_DIR)/reset_crossing
+
 # Sign-off's early run on each placed level of the derivative
 w16-early: w16-layout
 	signoff run signoff/pwu_lane_w16.toml --early $(W16_DIR)/lane/6_detail_place.def --out $(W16_DIR)/lane/signoff_early
