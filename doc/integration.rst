@@ -129,10 +129,10 @@ The block takes the clocks below.
                              only in the south-west corner
    =====  =========  ======  =====================================================
 
-``pclk`` needs no phase or frequency relation to ``clk``, and every crossing
-between them is made inside the block. ``pclk`` may also stop. Planes then
-go on with the configuration last staged, but APB accesses and ``CTRL``
-changes wait until it runs again.
+``pclk`` may run at any frequency up to 50 MHz and needs no phase relation
+to ``clk``, and every crossing between them is made inside the block.
+``pclk`` may also stop. Planes then go on with the configuration last
+staged, but APB accesses and ``CTRL`` changes wait until it runs again.
 
 3.2 Insertion delay
 -------------------
@@ -271,8 +271,10 @@ intake takes up to one beat a cycle.
 The window lets the source run ahead of the lanes. By the row rules of the
 specification (section 3.6) the distributor may write a source row up to 38
 rows beyond the lanes' retired output rows, while a lane needs rows only up
-to 26 beyond the row that it issues. A source that has run ahead can
-therefore pause for about 12 output rows (480 cycles at W = 8) without
+to 26 beyond the row that it issues. The retired row trails the issued row
+by one (interface description, section 12.2), so the source can lead the
+lanes' needs by 38 - 1 - 26 = 11 rows. A source that has run ahead can
+therefore pause for about 11 output rows (435 cycles at W = 8) without
 slowing a plane. The same margin lets the first 27 rows of the next plane be
 written while the lanes finish the current one, so a plane boundary does not
 wait for the window as long as the source is ahead. A longer pause, or a

@@ -64,7 +64,7 @@ The clock and reset ports are listed below.
    ========  ===  =====  ====================================================
    clk       in   west   core clock, 155 MHz
    rst_n     in   west   core reset, active low, asynchronous
-   pclk      in   south  APB clock, 50 MHz, asynchronous to ``clk``
+   pclk      in   south  APB clock, up to 50 MHz, asynchronous to ``clk``
    presetn   in   south  APB reset, active low, asynchronous
    ========  ===  =====  ====================================================
 
@@ -106,8 +106,9 @@ Source planes follow each other with no delimiter other than ``src_tuser``.
 
 The intake keeps the frame of 800 rows of 20 beats for the lanes whatever
 the stream does. A fault of the stream changes pixels of the plane that it
-occurs in, and one case (section 3.4) also drops the source plane after it,
-but no fault shifts the rows or beats of later planes.
+occurs in. A long row whose dropped beats reach into the next row, or a long
+row 799, also drops the source plane after it (section 3.4), but no fault
+shifts the rows or beats of later planes.
 
 3.3 Flow control
 ----------------
@@ -115,7 +116,8 @@ but no fault shifts the rows or beats of later planes.
 ``src_tready`` is a register output. It is low in these cases and high
 otherwise:
 
-* while the core is in reset, and for the first cycle after the release,
+* while the core is in reset, and for the first two cycles after the
+  release,
 * at the first beat of a row, while the distributor may not yet write that
   row, because some lane has not retired the output row that last reads the
   row's window slot (global source row s waits for row s - 39),
@@ -148,9 +150,13 @@ however many beats it spans, and a beat that shows two faults adds two.
 A beat with ``src_tuser`` among the dropped beats of a long row is dropped
 like the others. When that long row is row 799, the next plane has then lost
 its first beat and the intake drops beats up to the next ``src_tuser``,
-which counts as a second fault. After a core reset a plane must begin, so a
-stream that resumes in mid-plane counts one fault and is dropped up to its
-next ``src_tuser``.
+which counts as a second fault. When the dropped beats of an earlier long
+row reach into the next row, that row is lost and the later rows of the
+frame take the stream's rows that follow, so the frame's last row comes from
+the next source plane. The rest of that plane has no ``src_tuser`` where a
+plane must begin and is dropped in the same way. After a core reset a plane
+must begin, so a stream that resumes in mid-plane counts one fault and is
+dropped up to its next ``src_tuser``.
 
 4. Pose port
 ============
@@ -558,8 +564,11 @@ lasts from the assertion until the release.
    Interface      During the reset                         After the release
    =============  =======================================  ===============================================
    APB            ``apb_pready`` low, so no transfer       a transfer already offered is decoded at the
-                  completes                                first edge after the release and completes one
-                                                           cycle later
+                  completes                                first edge after the release. One to ``ID``,
+                                                           ``CTRL`` or ``SCRATCH``, a core-side write or
+                                                           one that fails completes one cycle later, and
+                                                           a core-side read with the core running waits
+                                                           for its read handshake (section 6.2).
    registers      ``CTRL`` and ``SCRATCH`` at 0            the default configuration (enable 0) is sent
                                                            to the staging register
    planes         the plane in progress and later planes   the plane in progress finishes, and no plane
@@ -568,9 +577,13 @@ lasts from the assertion until the release.
    data ports     source, pose and strip buses unaffected  unaffected
    =============  =======================================  ===============================================
 
-A transfer whose setup cycle is the first ``pclk`` cycle after ``presetn``
-rises completes after two wait states. Core-side counters keep counting
-through an APB reset, and ``STATUS.stalled`` keeps its value.
+When the setup cycle of a transfer is the first ``pclk`` cycle after
+``presetn`` rises, a transfer to ``ID``, ``CTRL`` or ``SCRATCH``, a
+core-side write and one that fails complete after two wait states. A
+core-side read with the core running is decoded at the same edge and then
+waits for its read handshake with the one more wait state of section 6.2,
+seven wait states in all at the nominal clocks. Core-side counters keep
+counting through an APB reset, and ``STATUS.stalled`` keeps its value.
 
 10. Requests that meet
 ======================
@@ -602,7 +615,10 @@ address or resource, or states that their order is free.
    APB access in the first cycle after a core reset    APB-side registers respond normally, core-side accesses get
                                                        ``apb_pslverr`` until two ``pclk`` edges after the release
    APB access during an APB reset                      does not complete while the reset lasts
-   APB access in the first cycle after an APB reset    completes after two wait states
+   APB access in the first cycle after an APB reset    ``ID``, ``CTRL``, ``SCRATCH``, core-side writes and failing
+                                                       accesses complete after two wait states. A core-side read with
+                                                       the core running waits for its read handshake (sections 6.2
+                                                       and 9).
    core-side APB read and a counter event, one edge    order free, the read returns the value before or after
    source beat and a window slot still in use          ``src_tready`` low at the row's first beat until the slot is
                                                        released
