@@ -118,10 +118,12 @@ otherwise:
 
 * while the core is in reset, and for the first two cycles after the
   release,
-* at the first beat of a row, while the distributor may not yet write that
-  row, because some lane has not retired the output row that last reads the
-  row's window slot (global source row s waits for row s - 39),
-* while the distributor writes zero beats for the rest of a short row.
+* at the first beat of a row, and at every beat while the intake waits for
+  ``src_tuser``, while the distributor may not yet write that row, because
+  some lane has not retired the output row that last reads the row's window
+  slot (global source row s waits for row s - 39),
+* while the distributor writes zero beats for the rest of a short row, one a
+  cycle.
 
 The lanes use 20 beats for every 320 / W cycles of runs, that is one beat
 every two cycles at W = 8. A source that falls behind slows the plane and
@@ -148,15 +150,15 @@ however many beats it spans, and a beat that shows two faults adds two.
    ========================================  ==========================================================
 
 A beat with ``src_tuser`` among the dropped beats of a long row is dropped
-like the others. When that long row is row 799, the next plane has then lost
-its first beat and the intake drops beats up to the next ``src_tuser``,
-which counts as a second fault. When the dropped beats of an earlier long
-row reach into the next row, that row is lost and the later rows of the
-frame take the stream's rows that follow, so the frame's last row comes from
-the next source plane. The rest of that plane has no ``src_tuser`` where a
-plane must begin and is dropped in the same way. After a core reset a plane
-must begin, so a stream that resumes in mid-plane counts one fault and is
-dropped up to its next ``src_tuser``.
+like the others and adds no count of its own. When that long row is row 799,
+the next plane has then lost its first beat and the intake drops beats up to
+the next ``src_tuser``, which counts as a second fault. When the dropped
+beats of an earlier long row reach into the next row, that row is lost and
+the later rows of the frame take the stream's rows that follow, so the
+frame's last row comes from the next source plane. The rest of that plane
+has no ``src_tuser`` where a plane must begin and is dropped in the same
+way. After a core reset a plane must begin, so a stream that resumes in
+mid-plane counts one fault and is dropped up to its next ``src_tuser``.
 
 4. Pose port
 ============
@@ -184,7 +186,8 @@ listed below.
 An update is the words h0 to h7 in that order, with ``pose_last`` on h7 and
 on no other word. Each word is a two's complement coefficient in the format
 of the specification, section 3.1. Words of one update need not be
-consecutive.
+consecutive. ``pose_valid`` may fall before a transfer, and only words taken
+count.
 
 ``pose_ready`` is a register output. It rises at the first edge after the
 core reset's release and is then high except in one case: when the last word
@@ -379,7 +382,7 @@ only.
 ----------
 
 The fields of ID, CTRL and STATUS are below. Bits not listed read 0 and
-ignore writes.
+ignore writes. SCRATCH holds all 32 bits written.
 
 .. table:: Register fields
 
@@ -392,10 +395,16 @@ ignore writes.
    ID        7:0     run_width    08h       W, output bits per lane per cycle
    CTRL      0       enable       0         planes may start
    CTRL      1       fill         0         value of a sample that takes the fill rule
-   STATUS    0       plane        0         a plane start is under way, or some lane has runs
-                                            of the plane still to issue
+   STATUS    0       plane        0         a plane is in progress. Rises at the plane start
+                                            and falls two cycles after the last lane issues
+                                            the plane's last run, unless the next plane
+                                            starts at that edge
    STATUS    1       pose_ready   0         a committed update waits in the ready buffer
-   STATUS    2       source       0         the source intake is inside a plane
+   STATUS    2       source       0         the source intake is inside a plane. 1 from the
+                                            beat with ``src_tuser`` that begins a plane to
+                                            the end of its row 799, zero fill included, and
+                                            0 while the dropped tail of a long row 799 is
+                                            taken
    STATUS    3       staged       0         the staging register has been loaded since the
                                             core reset
    STATUS    4       stalled      0         revision 02h only, 0 in 01h. Some quarter has held
