@@ -22,3 +22,8 @@ set tree_leaf_span       150
 # to 70.02% after the placement repairs. Standard cells in one 50 um square
 # share a tie.
 set tie_cell_span        50
+
+# With revision 03h's netlist the legalizer and the repairs moved two
+# registers 5.1 and 5.5 um further from their groups than planned, past the
+# reach of 150 um. Groups are planned 8 um inside it.
+set spare_reach_margin   8.0
