@@ -19,8 +19,9 @@ edge. The ports, registers and transfer rules are given in the interface
 description. These notes cover what the chip around the block must provide
 and what it receives. Release 1.5 adds revision 02h of the top, which
 differs from release 1.4 in the top's metal layers alone (section 15).
-Release 1.6 adds the W16 derivative, the block of revision 02h built at
-W = 16 (section 16).
+Release 1.6 adds revision 03h, a further change of the top's metal layers
+that mends its reset crossings (section 15.4), and the W16 derivative, the
+block of revision 03h built at W = 16 (section 16).
 
 The figures of release 1.4 (outline, scan chains, spare cells, static IR
 drop and power) come from its release run R46 (run record "R46 Release 1.4
@@ -205,8 +206,11 @@ stages are left out of the scan chains.
    ``u_apb_reset_sync``                      pclk   release of ``presetn``, placed beside the ``pclk``
                                                     pin, its stages at (17.76, 18.90) and
                                                     (30.72, 18.90) um
-   ``u_apb_regs.u_core_out_of_reset_sync``   pclk   the core-in-reset flag, cleared at once by the core
-                                                    reset and set two ``pclk`` edges after its release
+   ``u_apb_regs.u_core_out_of_reset_sync``   pclk   the core-in-reset flag. The core reset clears the
+                                                    first stage at once, and the second, without reset
+                                                    in revision 03h, takes it at the next ``pclk`` edge
+                                                    (revisions 01h and 02h clear both at once). Set two
+                                                    ``pclk`` edges after the release
    ``u_apb_regs.u_cfg_request_sync``         clk    request of the configuration handshake
    ``u_apb_regs.u_cfg_ack_sync``             pclk   acknowledge of the configuration handshake
    ``u_apb_regs.u_read_request_sync``        clk    request of a core-side register read
@@ -214,7 +218,9 @@ stages are left out of the scan chains.
    ========================================  =====  ========================================================
 
 The configuration word, the read select and the read value cross as data
-that is held for the whole handshake. The constraints bound every path
+that is held for the whole handshake. In revision 03h the configuration word
+and the read value have no reset, so that the other domain's reset cannot
+change them while they are taken. The constraints bound every path
 between ``clk`` and ``pclk``, and the wire from each reset pin to its
 synchronizer, to 6.45 ns with no hold relation. The five synchronizers of
 the register file lie in the south-west corner, with their cells placed
@@ -247,7 +253,9 @@ Each reset alone has the effects below. The interface description, section
               ``pose_ready`` and ``stripN_tvalid`` are low,    accesses fail for two more ``pclk`` edges.
               and a strip being sent is cut off without
               ``stripN_tlast``. Core-side APB accesses
-              complete at once with ``apb_pslverr``.
+              complete at once with ``apb_pslverr`` from
+              the first ``pclk`` edge after the assertion
+              (revisions 01h and 02h: from the assertion).
    presetn    ``CTRL`` and ``SCRATCH`` return to 0 and         the default configuration (enable 0) is
               ``apb_pready`` is low. Planes go on with the     staged, the plane in progress finishes and no
               configuration last staged.                       further plane starts.
@@ -368,10 +376,14 @@ because the strip buses leave them 3.5 ns of the cycle.
 The register file runs on ``pclk`` at 50 MHz and answers with
 ``apb_pready`` and ``apb_pslverr``. ``ID``, ``CTRL`` and ``SCRATCH``
 complete with no wait state, and a core-side read takes four wait states for
-the crossing to ``clk``. While the core is in reset, and for two ``pclk``
-edges after its release, core-side accesses complete at once with
-``apb_pslverr`` and read 0, so software that sees this error right after a
-core reset should retry. The block has no interrupt output, and software
+the crossing to ``clk``. While the core is in reset, from the first
+``pclk`` edge after the assertion, and for two ``pclk`` edges after its
+release, core-side accesses complete at once with ``apb_pslverr`` and read
+0, so software that sees this error right after a core reset should retry.
+Revisions 01h and 02h can hang a core-side read, or return a mixed value
+without error, when the core reset asserts during it (interface
+description, section 7.5), so software on them should not access
+core-side registers while it may assert the core reset. The block has no interrupt output, and software
 polls ``STATUS`` and the counters.
 
 8. Scan
@@ -1152,28 +1164,53 @@ The bit is set once a strip takes between 960 and 984 cycles to drain. At
 it shows the buffering used up before any plane is late. At the rate that
 section 6 asks of the serializers (25/96, 960 cycles a strip) it stays 0.
 
+15.4 Revision 03h
+-----------------
+
+Revision 03h is a change of revision 02h's top in the metal layers alone
+(specification, section 13). It takes the second stage of the core-in-reset
+flag, the read value ``read_hold`` and the configuration word ``cfg_data``
+off their resets, by moving 36 reset pins from the reset trees to spare
+ties, and sets ``ID.revision`` to 03h by restoring one pin of revision 02h's
+change. No cell is added, removed, moved or resized, 26 nets are rerouted
+below TopMetal1, and 7 masks change against revision 02h, Metal1 to Metal4
+and Via1 to Via3. The chains and the clock tree are those of revision 02h.
+
+The APB side then sees a core reset at the first ``pclk`` edge after its
+assertion, every register of it at the same edge, and no reset changes a
+value while the other domain takes it. A core-side read caught by a core
+reset fails within three ``pclk`` cycles or completes with the value read,
+and never hangs. The chip needs nothing new, and software may access
+core-side registers at any time. The moment and the cases are in the
+interface description, sections 6.2, 7.5 and 10. ``make equiv-03h`` proves
+the changed netlist equal to the patched RTL and shows revision 02h's
+netlist failing against it, and ``make reset-crossing`` runs the register
+file with a delay of its own on each register's input across the reset
+assertions, where revision 02h fails (``make reset-crossing-broken``). Its
+views are in ``build/views_03h/`` (``make views-03h``).
+
 16. W16 derivative
 ==================
 
 16.1 Levels and views
 ---------------------
 
-The W16 derivative is the block of revision 02h built at W = 16
+The W16 derivative is the block of revision 03h built at W = 16
 (specification, section 12). A plane takes 16,000 cycles of runs, and
-``ID`` reads 0x5057_0210. The module and instance names are those of the
+``ID`` reads 0x5057_0310. The module and instance names are those of the
 base (``pwu_top``, ``pwu_lane``, ``u_lane0`` to ``u_lane3``), so the chip
 instantiates the derivative as it does the base, and its view files carry
 the base's names. ``pwu_lane_w16`` and ``pwu_top_w16`` are the names of its
 sign-off levels only (``signoff/pwu_lane_w16.toml`` and
 ``signoff/pwu_top_w16.toml``). Its ports and registers differ from revision
-02h as the interface description gives in section 13, and its outline is
+03h as the interface description gives in section 13, and its outline is
 that of the specification, section 12.6. The figures of sections 2 to 15
 are those of W = 8.
 
 ``make w16-tree`` builds a patched copy of the project in
 ``build/w16/tree`` whose build folder is ``build/w16``, so every rule of the
 base writes the derivative's files under ``build/w16`` in the base's folder
-layout. The view sets of all three designs are listed below.
+layout. The view sets of all four designs are listed below.
 
 .. table:: View sets by design
 
@@ -1183,7 +1220,9 @@ layout. The view sets of all three designs are listed below.
    ``build/views/``      01h, W = 8   1.4      both levels' sets of section 13.1 (``make views``)
    ``build/views_02h/``  02h, W = 8   1.5      the changed top's set and a copy of the lane's
                                                (section 15.1, ``make views-02h``)
-   ``build/w16/views/``  02h, W = 16  1.6      both levels' sets of section 13.1, written from
+   ``build/views_03h/``  03h, W = 8   1.6      the same for revision 03h (section 15.3, ``make
+                                               views-03h``)
+   ``build/w16/views/``  03h, W = 16  1.6      both levels' sets of section 13.1, written from
                                                the derivative's routed levels, in ``pwu_lane/``
                                                and ``pwu_top/`` (``make w16-views``)
    ====================  ===========  =======  ==================================================

@@ -15,10 +15,11 @@ through the homography of a pose update, and sends the result as strips of
 Software sets the fill value and the enable through APB and reads status and
 counters there. The run width W, the number of output bits that each lane
 makes per cycle, is 8 in this build and can be read in ``ID.run_width``. Figures
-that depend on it are given for W = 8. This description covers revisions 01h
-and 02h, which differ only in two register fields (section 7.5). The W16
-derivative of release 1.6 is revision 02h built at W = 16, and section 13
-gives where it differs. The block has the interfaces below.
+that depend on it are given for W = 8. This description covers revisions 01h,
+02h and 03h, which differ only in two register fields and in the moment at
+which the APB side sees a core reset (section 7.5). The W16 derivative of
+release 1.6 is revision 03h built at W = 16, and section 13 gives where it
+differs. The block has the interfaces below.
 
 .. table:: Interfaces
 
@@ -282,8 +283,8 @@ spreads: the distributor stops writing rows that the stalled lane has not
 released, so ``src_tready`` goes low, and the next plane starts only when
 the stalled lane has issued its last run. The other buses send the strips
 that are complete. The integration notes give the drain rate that full speed
-needs. In revision 02h the first run credit that a quarter holds back sets
-``STATUS.stalled`` (section 7.4).
+needs. In revisions 02h and 03h the first run credit that a quarter holds
+back sets ``STATUS.stalled`` (section 7.4).
 
 6. APB
 ======
@@ -338,11 +339,23 @@ late resolution in either can add one, and a read decoded within two
 returned is the register's value at some ``clk`` edge between the setup
 cycle and the completion.
 
-The core counts as in reset from the assertion of the core reset until two
-``pclk`` edges after its release. A core-side access decoded in that time
-completes in its first access cycle with ``apb_pslverr``. A core-side read
-that is waiting for the core when the core reset asserts completes within
-three ``pclk`` cycles with ``apb_pslverr`` and reads 0.
+The APB side counts the core as in reset from the first ``pclk`` edge after
+the core reset asserts until two ``pclk`` edges after its release. An
+assertion within the setup time of that edge is counted from the next edge.
+Revisions 01h and 02h count it from the assertion itself. A core-side access
+decoded in that time completes in its first access cycle with
+``apb_pslverr`` and reads 0. In revision 03h a core-side access decoded at
+the first ``pclk`` edge after the assertion is taken as for a running core:
+a read waits and then fails as below, and a write completes without
+``apb_pslverr`` and has no effect, as every core-side write.
+
+A core-side read that has raised ``apb_pready`` when the core reset asserts
+completes with the value read. One that has not completes within three
+``pclk`` cycles of the assertion with ``apb_pslverr`` and reads 0, except
+that in revision 03h a read whose acknowledge is taken at the first ``pclk``
+edge after the assertion completes with the value read. In revision 03h an
+assertion within the setup time of that edge moves the completion one edge
+later.
 
 7. Registers
 ============
@@ -361,7 +374,8 @@ only.
    Offset  Name            Access  Side    Reset               Content
    ======  ==============  ======  ======  ==================  =========================================
    0x000   ID              RO      APB     0x5057_0108 (01h),  identification and run width
-                                           0x5057_0208 (02h)
+                                           0x5057_0208 (02h),
+                                           0x5057_0308 (03h)
    0x004   CTRL            RW      APB     0x0000_0000         enable and fill value
    0x008   STATUS          RO      core    0x0000_0000         plane, pose, source, staging and stall
                                                                state
@@ -390,8 +404,8 @@ ignore writes. SCRATCH holds all 32 bits written.
    Register  Bits    Field        Reset     Meaning
    ========  ======  ===========  ========  ===================================================
    ID        31:16   code         5057h     design code
-   ID        15:8    revision     01h, 02h  design revision, 01h in release 1.4 and 02h in
-                                            release 1.5
+   ID        15:8    revision     01h to    design revision, 01h in release 1.4, 02h in
+                                  03h       release 1.5 and 03h in release 1.6
    ID        7:0     run_width    08h       W, output bits per lane per cycle
    CTRL      0       enable       0         planes may start
    CTRL      1       fill         0         value of a sample that takes the fill rule
@@ -407,9 +421,9 @@ ignore writes. SCRATCH holds all 32 bits written.
                                             taken
    STATUS    3       staged       0         the staging register has been loaded since the
                                             core reset
-   STATUS    4       stalled      0         revision 02h only, 0 in 01h. Some quarter has held
-                                            back a run credit since the core reset (section
-                                            7.4)
+   STATUS    4       stalled      0         revisions 02h and 03h, 0 in 01h. Some quarter
+                                            has held back a run credit since the core reset
+                                            (section 7.4)
    ========  ======  ===========  ========  ===================================================
 
 ``PLANES``, ``POSE_ERRORS``, ``POSE_REPLACED``, ``SRC_ERRORS`` and ``POSES``
@@ -452,8 +466,8 @@ with the configuration last staged.
 7.4 Stall flag
 --------------
 
-In revision 02h ``STATUS.stalled`` records that the strip buffering of a
-quarter has run out. A quarter owes its lane a run credit for every run that
+In revisions 02h and 03h ``STATUS.stalled`` records that the strip
+buffering of a quarter has run out. A quarter owes its lane a run credit for every run that
 it captures, and returns the credit once its two strip SRAMs have room for
 one more run than it has already promised (section 12.2). A quarter holds
 back a credit in a cycle in which the credits that it owes, counting a run
@@ -486,23 +500,38 @@ integration notes (section 15) describe its use.
 7.5 Revisions
 -------------
 
-Revision 01h is the design of release 1.4 and revision 02h that of release
-1.5. At the ports and registers they differ only as below. Every port, every
-other register and field and every transfer rule of this description are
-the same in both.
+Revision 01h is the design of release 1.4, revision 02h that of release 1.5
+and revision 03h that of release 1.6. At the ports and registers they differ
+only as below. Every port, every other register and field and every other
+transfer rule of this description are the same in all three.
 
 .. table:: Differences between revisions
 
-   ================  ===========  =========================
-   Item              01h          02h
-   ================  ===========  =========================
-   ``ID``            0x5057_0108  0x5057_0208
-   ``ID.revision``   01h          02h
-   ``STATUS[4]``     reads 0      ``stalled`` (section 7.4)
-   ================  ===========  =========================
+   ====================  ===========  =========================  =========================
+   Item                  01h          02h                        03h
+   ====================  ===========  =========================  =========================
+   ``ID``                0x5057_0108  0x5057_0208                0x5057_0308
+   ``ID.revision``       01h          02h                        03h
+   ``STATUS[4]``         reads 0      ``stalled`` (section 7.4)  ``stalled`` (section 7.4)
+   core reset seen by    at the       at the assertion           at the first ``pclk``
+   the APB side          assertion                               edge after it (section
+                                                                 6.2)
+   ====================  ===========  =========================  =========================
 
 Software that reads ``stalled`` should check ``ID.revision`` first, because
 a block of revision 01h reads the bit as 0 whatever its serializers do.
+
+Revisions 01h and 02h read three registers across reset domains in the
+cycle in which the other domain's reset can change them: the core-in-reset
+flag, the read value and the configuration word. A core reset that asserts
+shortly before a ``pclk`` edge during a core-side read can leave
+that read without ``apb_pready`` until an APB reset, or complete it without
+``apb_pslverr`` with a value that mixes the register's bits with zeros. A
+core reset at a configuration start, or an APB reset while ``clk`` loads
+the configuration, can stage a value that was never written to ``CTRL``.
+Software on these revisions should not access core-side registers while it
+may assert the core reset. Revision 03h has none of these faults
+(specification, section 13).
 
 8. Scan
 =======
@@ -558,7 +587,8 @@ lasts from the assertion until the release.
                   ``stripN_tlast``
    APB            APB-side registers respond normally,     core-side accesses still fail for two ``pclk``
                   core-side accesses complete at once      edges, then respond normally with the reset
-                  with ``apb_pslverr`` and read 0          values
+                  with ``apb_pslverr`` and read 0, from    values
+                  the moment of section 6.2
    planes         no plane starts, and plane and pose      no plane starts before the APB side has sent
                   state, row counts, strip contents,       the configuration again and the staging
                   staging and every core counter are       register has taken it (``STATUS.staged``)
@@ -620,7 +650,14 @@ address or resource, or states that their order is free.
                                                        completes 160 ns or more before a plane start applies to it,
                                                        and one that completes later applies to it or to the next.
    two ``CTRL`` writes within one handshake            the last value written is staged
-   core-side APB access and core reset assertion       completes within three ``pclk`` cycles with ``apb_pslverr``
+   core-side APB access and core reset assertion       as section 6.2 gives. A waiting read completes within three
+                                                       ``pclk`` cycles with ``apb_pslverr``, or with the value read
+                                                       once that has reached ``pclk``.
+   configuration transfer and core reset assertion     revision 03h: the transfer in flight completes after the
+                                                       release and the configuration is sent again
+   configuration load in ``clk`` and APB reset         revision 03h: the staging register takes the value of the
+   assertion                                           transfer in flight, a value written to ``CTRL``, and the
+                                                       default after the release
    APB access in the first cycle after a core reset    APB-side registers respond normally, core-side accesses get
                                                        ``apb_pslverr`` until two ``pclk`` edges after the release
    APB access during an APB reset                      does not complete while the reset lasts
@@ -801,8 +838,8 @@ arrive up to 0.2 ns before the lane's mean clock arrival.
 13. W16 derivative
 ==================
 
-The W16 derivative is the block of revision 02h built at W = 16. At the
-ports and registers it differs from revision 02h only as below. Every other
+The W16 derivative is the block of revision 03h built at W = 16. At the
+ports and registers it differs from revision 03h only as below. Every other
 port, register, field, transfer rule, reset effect and budget of this
 description holds for it unchanged, and so do the lane's ports, protocol and
 budgets of section 12 with W = 16.
@@ -810,9 +847,9 @@ budgets of section 12 with W = 16.
 .. table:: Differences of the W16 derivative
 
    ===========================================  ==================  ==================
-   Item                                         Revision 02h        W16 derivative
+   Item                                         Revision 03h        W16 derivative
    ===========================================  ==================  ==================
-   ``ID``                                       0x5057_0208         0x5057_0210
+   ``ID``                                       0x5057_0308         0x5057_0310
    ``ID.run_width``                             08h                 10h
    lane ``run_data``                            8 bits              16 bits
    cycles of runs a plane                       32,000              16,000

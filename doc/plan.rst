@@ -71,13 +71,20 @@ plane starts before the staged copy has been loaded from it. After the reset
 the source intake waits for a beat with ``src_tuser`` and the pose intake
 starts a new update with the next word.
 
-While the core is in reset, and until its release has been seen in the
-``pclk`` domain (two ``pclk`` edges after the core synchronizer releases), an
-APB access to a core-side register completes in its first access cycle with
-``apb_pslverr`` set, and a read returns 0. An access that is waiting for the
-core when the core reset asserts completes within three ``pclk`` cycles with
-``apb_pslverr`` set. APB-only registers (``ID``, ``CTRL``, ``SCRATCH``)
-respond normally throughout.
+The ``pclk`` domain sees the core's state in the core-in-reset flag, a
+two-stage ``pclk`` synchronizer whose first stage the core reset clears. In
+revision 03h and the W16 derivative the second stage has no reset and takes
+the assertion at the first ``pclk`` edge after it, so every register of the
+APB side sees it at that edge (section 13). In revisions 01h and 02h the
+core reset clears both stages at once. In every revision the flag shows the
+release two ``pclk`` edges after the core synchronizer releases. While the
+flag shows the core in reset, an APB access to a core-side register
+completes in its first access cycle with ``apb_pslverr`` set, and a read
+returns 0. A core-side read that is waiting for the core when the core reset
+asserts completes within three ``pclk`` cycles with ``apb_pslverr`` set,
+except one whose value reaches ``pclk`` by the flag's edge, which completes
+with that value. APB-only registers (``ID``, ``CTRL``, ``SCRATCH``) respond
+normally throughout.
 
 2.2 APB reset alone
 -------------------
@@ -85,7 +92,10 @@ respond normally throughout.
 An APB reset returns ``CTRL`` and ``SCRATCH`` to their defaults and holds
 ``apb_pready`` low, so no APB transfer completes while ``presetn`` is low. A
 transfer offered during the APB reset is decoded at the first ``pclk`` edge
-after the release and completes one cycle later.
+after the release. One to ``ID``, ``CTRL`` or ``SCRATCH``, a core-side write
+or one that fails completes one cycle later, and a core-side read with the
+core running waits for its read handshake (interface description, section
+6.2).
 The core is not reset. Once the APB domain leaves reset it sends the default
 configuration to the core, whose staged copy takes it a few cycles later. The
 plane in progress finishes with its own configuration. Because the default
@@ -1258,7 +1268,7 @@ landings on the spare cells' pins.
 ==================
 
 Release 1.6 adds a derivative of the block at the planned run width, W = 16,
-with the function of revision 02h. A plane takes about 16,000 cycles instead
+with the function of revision 03h (section 13). A plane takes about 16,000 cycles instead
 of 32,000, and each lane holds more cells. The base stays as released. It is
 built at W = 8 by the rule of section 10, its revisions 01h and 02h keep
 building from their own sources, and ``make base-same`` holds their DEF and
@@ -1283,24 +1293,27 @@ sign-off level names of its own, as listed below.
    modules, instances     ``pwu_lane``, ``pwu_top``,             the same
                           ``u_lane0`` to ``u_lane3``
    ``RUN_WIDTH``          8                                      16, set in a build copy of ``pwu_pkg``
-   function and ``ID``    01h (0x5057_0108), 02h (0x5057_0208)   02h, 0x5057_0210
-   RTL                    ``rtl/``, and ``eco/rtl.patch`` for    ``rtl/`` with ``eco/rtl.patch``
-                          02h
-   testbench              locked, and ``eco/bench.patch`` for    locked, with ``eco/bench.patch`` and then
-                          02h                                    ``w16/bench.patch``
+   function and ``ID``    01h (0x5057_0108), 02h (0x5057_0208),  03h, 0x5057_0310
+                          03h (0x5057_0308)
+   RTL                    ``rtl/``, ``eco/rtl.patch`` for 02h,   ``rtl/`` with ``eco/rtl.patch`` and
+                          and ``eco/rtl_03h.patch`` for 03h      ``eco/rtl_03h.patch``
+   testbench              locked, ``eco/bench.patch`` for 02h,   locked, with ``eco/bench.patch``,
+                          and ``eco/bench_03h.patch`` for 03h    ``eco/bench_03h.patch`` and then
+                                                                 ``w16/bench.patch``
    cases                  ``tests/cases``                        ``tests/cases_w16``
    limits                 locked                                 locked, copied unchanged from the base
    =====================  =====================================  ==========================================
 
 ``make w16-tree`` copies the project into a build tree
-(``build/w16/tree``), applies ``eco/rtl.patch``, ``eco/bench.patch`` and
-``w16/bench.patch`` there and sets ``RUN_WIDTH`` to 16 in the copy's
-package. Every rule of the base then runs in that tree unchanged and writes
+(``build/w16/tree``), applies ``eco/rtl.patch``, ``eco/bench.patch``,
+``eco/rtl_03h.patch``, ``eco/bench_03h.patch`` and ``w16/bench.patch`` there
+and sets ``RUN_WIDTH`` to 16 in the copy's package. Every rule of the base then runs in that tree unchanged and writes
 its files under ``build/w16``. The derivative's own layout settings, in
 ``w16/flow/lane.tcl`` and ``w16/flow/top.tcl``, are appended to the copy's
 flow configuration (section 12.6). No RTL change was needed at W = 16, so
-there is no ``w16/rtl.patch``. ``ID`` reads 0x5057_0210 (revision 02h, run
-width 10h), and ``STATUS[4]`` (``stalled``) works as section 11.1 gives.
+there is no ``w16/rtl.patch``. ``ID`` reads 0x5057_0310 (revision 03h, run
+width 10h), ``STATUS[4]`` (``stalled``) works as section 11.1 gives, and
+the register file's crossings are those of section 13.
 
 The locked testbench derives its figures from the run width that it reads
 in ``ID``, except for one floor in its ``boundary_reset`` run. That run
@@ -1416,7 +1429,7 @@ its width follows its netlist with scan at the 62% start. The top's own
 rows start at 64%, and as in section 8 only the west region's width follows
 from that, because the lane stack and the strip SRAM pairs fix the rest.
 The figures below are those of the lane's layout in R52 and the top's in
-R53.
+R53, before the top took revision 03h's register file.
 
 .. table:: Outline of the derivative
 
@@ -1451,12 +1464,20 @@ and a leaf inverter that took one of them with seven loads at the strips
 drove 0.36 pF at 2.2 ns of slew and missed recovery by 1.1 ns at global
 route.
 
+Revision 03h's register file holds 35 registers without reset, whose reset
+pins are tied high. The top's ties stand beside their loads, one group per
+instance, so these took 35 tie cells (255 um2) and the own rows to 70.02%
+after the placement repairs. At the derivative's top, standard cells in one
+50 um square share a tie (setting ``tie_cell_span``, unset at W = 8), which
+took the top from 165 ties to 135 (R56).
+
 After the placement repairs the top's own rows hold 69.96%, the west region
-68.8% and the east region 69.99% (R53). Eight placement draws with the
-final trees spread over 0.09 point in the own rows, 0.37 in the west region
-and 0.20 in the east, and two of them put the east region at 70.08% and
-70.09% (R54). The outline thus meets the 70% ceiling with no margin for the
-draws' spread. A wider east region would take the top's start below 64%.
+68.9% and the east region 69.7% (R56). Eight placement draws with the
+final trees, on the netlist before revision 03h, spread over 0.09 point in
+the own rows, 0.37 in the west region and 0.20 in the east, and two of them
+put the east region at 70.08% and 70.09% (R54). The outline thus meets the
+70% ceiling with no margin for the draws' spread. A wider east region would
+take the top's start below 64%.
 
 12.7 Size
 ---------
@@ -1481,3 +1502,116 @@ size of the derivative is its measured size, neither padded nor cut. Its
 limits are the locked limits, copied unchanged from the base, so their cell
 ceilings are the base's. The sign-off results of both levels are in the run
 records.
+
+13. Revision 03h
+================
+
+Release 1.6 changes the top to revision 03h in the metal layers alone, on
+revision 02h's routed database, as revision 02h was made on 01h (section
+11). The W16 derivative carries the same RTL change in its own layout
+(section 12). The lanes are unchanged.
+
+13.1 Function
+-------------
+
+Four registers of the register file were read across reset domains in the
+cycle in which the other domain's reset could change them. In revisions
+01h and 02h the core reset cleared the core-in-reset flag at once, and the
+decode, the read handshake and the configuration start took the flag through
+logic of different depth, so that one ``pclk`` edge could leave some of them
+with the old value and some with the new. The core reset also cleared
+``read_hold`` while ``pclk`` could be loading it into ``apb_prdata``, and
+the APB reset cleared ``cfg_data`` while ``clk`` could be loading it into
+the staging registers. Revision 03h changes the four as below, and ``ID``
+reads 03h in bits 15:8.
+
+.. table:: Registers changed by revision 03h
+
+   ============================  ============================  ==============================================
+   Register                      Revisions 01h and 02h         Revision 03h
+   ============================  ============================  ==============================================
+   core-in-reset flag, stage 2   cleared by the core reset     no reset. It takes stage 1 at every ``pclk``
+                                                               edge, so it changes at ``pclk`` edges alone
+   ``read_hold[31:0]``           cleared by the core reset     no reset. Loaded only for a read request
+   ``cfg_data[1:0]``             cleared by the APB reset      no reset. Loaded only at a configuration start
+   ``ID[15:8]``                  01h, 02h                      03h
+   ============================  ============================  ==============================================
+
+The RTL change is ``eco/rtl_03h.patch``, applied after ``eco/rtl.patch``.
+The flag's two stages become a wrapper of their own,
+``pwu_reset_flag_sync``, whose first stage the core reset clears and whose
+second has no reset. The second stage follows the first at every ``pclk``
+edge, the APB reset's included, because ``pclk`` runs while that reset
+lasts.
+
+13.2 Cases
+----------
+
+The flag takes a core reset's assertion at the first ``pclk`` edge after it,
+or at the next when the assertion falls within the setup time of that edge,
+and holds it for a whole ``pclk`` cycle before any register reads it. Every
+register of the APB side then reads one value. The cases that follow are
+those of every revision where the table does not name one.
+
+.. table:: Core reset assertion and the APB side
+
+   ================================================  ===============================================================
+   Access                                            Outcome in revision 03h and the W16 derivative
+   ================================================  ===============================================================
+   core-side read waiting for its acknowledge        completes with ``apb_pslverr`` and 0, two edges after the flag's
+                                                     edge at the latest, which is within three ``pclk`` cycles of the
+                                                     assertion (one edge more for an assertion in the setup time)
+   core-side read whose acknowledge is taken at      completes with the value read, which ``read_hold`` keeps
+   the flag's edge
+   core-side read decoded at the flag's edge         waits, and fails as the first row one edge later
+   core-side write decoded at the flag's edge        completes without ``apb_pslverr`` and has no effect, as every
+                                                     core-side write
+   core-side access decoded after the flag's edge    completes in its first access cycle with ``apb_pslverr`` and 0
+   configuration start at the flag's edge            the request, ``cfg_data`` and ``cfg_dirty`` all take it, and
+                                                     the configuration is sent again after the release
+   ================================================  ===============================================================
+
+An APB reset that asserts while ``clk`` loads the staging registers leaves
+``cfg_data`` as it was, so the staging registers take the value of the
+transfer in flight, which is a value written to ``CTRL``. After the release
+the APB side sends the default configuration as before. The release of
+either reset is unchanged, and so is every other crossing.
+
+13.3 Change list
+----------------
+
+The change is ``eco/revision_03h.list``, written by hand against revision
+02h's routed netlist in the line format of section 11.2 and applied by the
+same script. It re-drives 36 pins and uses no spare cell:
+
+- The reset pins of the flag's second stage, ``cfg_data[1:0]`` and
+  ``read_hold[31:0]`` move from the reset tree's leaves to the high tie of
+  the nearest spare group (``spare_apb_0`` 7 pins, ``spare_west_0`` 19,
+  ``spare_west_1`` 9). A scan flop with its reset pin held high is a
+  register without reset, which is what the RTL gives.
+- ``apb_prdata[8]`` takes the base's next-state net (``_06133_``) again,
+  which loads 1 for an ID read. The APB group's MUX2 that revision 02h put
+  in its place keeps its inputs and leaves its output open.
+
+The 26 nets whose pins change (21 reset tree leaves, three spare ties and
+the two nets of ID bit 8) are routed again on revision 02h's database on
+Metal2 to Metal5 with every other wire, cell and fill cell kept. The
+longest is ``spare_west_0_high`` at 390 um (R56). Metal1 to Metal4 and Via1
+to Via3 change, 7 masks (``make mask-changes-03h`` against revision 02h).
+The clock tree, the chains and every cell are those of revision 02h, and the
+reset trees lose 35 loads.
+
+13.4 Tests
+----------
+
+The locked testbench runs on revision 03h's RTL with ``eco/bench_03h.patch``,
+which reads the new ``ID`` and changes nothing else. A zero-delay run cannot
+show the fault, because each register then takes the same value. The
+reset-crossing test (``make reset-crossing``) therefore runs the register
+file's netlist with a delay of its own on each register's input and sweeps
+each reset's assertion across the cycles of a core-side read, a
+configuration start and a configuration load. It fails on revision 02h's
+RTL (``make reset-crossing-broken``) and passes on revision 03h's and the
+W16 derivative's. Equivalence of the changed netlist with revision 03h's
+RTL, sign-off with a ``[frozen]`` table against revision 02h, the scan
+flush, the reset X-check and the flat run are as for revision 02h (R56).
