@@ -73,6 +73,26 @@ pwu_top_02h,setup_slack_ns,0.132863
 pwu_top_02h,synth_cells,10138
 pwu_top_02h,timed_endpoints,15205
 pwu_top_02h,wire_length_um,1.11469e+06
+pwu_top_03h,bench_cycles,321854
+pwu_top_03h,bench_paced_plane_cycles,32002
+pwu_top_03h,bench_plane_cycles,32003
+pwu_top_03h,bench_pose_latency_cycles,31
+pwu_top_03h,bench_run_width,8
+pwu_top_03h,bench_stalled,0
+pwu_top_03h,cell_area_um2,272096
+pwu_top_03h,core_area_um2,5.70282e+06
+pwu_top_03h,die_area_um2,5.73331e+06
+pwu_top_03h,excepted_endpoints,298
+pwu_top_03h,exceptions,12
+pwu_top_03h,hold_slack_ns,0.039617
+pwu_top_03h,lane_bit_cycles,256024
+pwu_top_03h,max_delays_ns,6.45
+pwu_top_03h,period_ns,6.45
+pwu_top_03h,power_mw,227.454
+pwu_top_03h,setup_slack_ns,0.132863
+pwu_top_03h,synth_cells,10215
+pwu_top_03h,timed_endpoints,15170
+pwu_top_03h,wire_length_um,1.11507e+06
 pwu_top_w16,bench_cycles,161854
 pwu_top_w16,bench_paced_plane_cycles,16384
 pwu_top_w16,bench_plane_cycles,16003

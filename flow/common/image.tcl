@@ -21,9 +21,11 @@ read_def $::env(FLOW_DEF)
 # copy of the design only. The viewer highlights instances only with a
 # window open, and draws blockages under the routing.
 # A changed level rings only the groups that its change list uses, and
-# draws a bar over the cells that each new net joins.
+# draws a bar over the cells that each new net joins. A spare tie that
+# takes base pins counts as used, and its net is barred.
 set used_spares {}
 set new_nets {}
+set tie_nets {}
 if {[info exists change_list]} {
   set handle [open $change_list]
   foreach line [split [read $handle] \n] {
@@ -31,6 +33,13 @@ if {[info exists change_list]} {
     switch -- [lindex $fields 0] {
       use { lappend used_spares [lindex $fields 1] }
       pin { lappend new_nets [lindex $fields 3] }
+      redrive {
+        if {[regexp {^(spare_\w+)_(high|low)$} [lindex $fields 4] found group level]} {
+          lappend used_spares ${group}_tie[expr {$level eq "high" ? "hi" : "lo"}]
+          lappend new_nets [lindex $fields 4]
+          lappend tie_nets [lindex $fields 4]
+        }
+      }
     }
   }
   close $handle
@@ -75,7 +84,7 @@ if {[info exists spare_prefix]} {
   foreach name [lsort -unique $new_nets] {
     set changed [$block findNet $name]
     if {$changed eq "NULL" || ![string match {[a-z]*} $name] \
-        || [string match spare_* $name] || [string match scan_* $name]} {
+        || ([string match spare_* $name] && [lsearch -exact $tie_nets $name] < 0) || [string match scan_* $name]} {
       continue
     }
     set xs {}
