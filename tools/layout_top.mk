@@ -61,3 +61,8 @@ runs/pwu_top_routed.png: build/top/final.def flow/common/image.tcl
 # Picture of revision 02h: the used spare groups ringed and the new nets barred
 runs/pwu_top_02h_routed.png: build/top_02h/final.def flow/common/image.tcl eco/revision_02h.list
 	$(call run_image,top_02h,build/top_02h/final.def,$@,800)
+
+# Picture of revision 03h: the spare groups whose ties it takes ringed, and
+# a bar over the registers on each tie
+runs/pwu_top_03h_routed.png: build/top_03h/final.def flow/common/image.tcl eco/revision_03h.list
+	$(call run_image,top_03h,build/top_03h/final.def,$@,800)
