@@ -99,17 +99,17 @@ pwu_top_w16,bench_plane_cycles,16003
 pwu_top_w16,bench_pose_latency_cycles,29
 pwu_top_w16,bench_run_width,16
 pwu_top_w16,bench_stalled,0
-pwu_top_w16,cell_area_um2,275807
+pwu_top_w16,cell_area_um2,274932
 pwu_top_w16,core_area_um2,6.53667e+06
 pwu_top_w16,die_area_um2,6.57112e+06
-pwu_top_w16,excepted_endpoints,300
+pwu_top_w16,excepted_endpoints,298
 pwu_top_w16,exceptions,12
-pwu_top_w16,hold_slack_ns,0.047134
+pwu_top_w16,hold_slack_ns,0.055583
 pwu_top_w16,lane_bit_cycles,256048
 pwu_top_w16,max_delays_ns,6.45
 pwu_top_w16,period_ns,6.45
-pwu_top_w16,power_mw,281.776
-pwu_top_w16,setup_slack_ns,0.170546
-pwu_top_w16,synth_cells,9993
-pwu_top_w16,timed_endpoints,15200
-pwu_top_w16,wire_length_um,1.1108e+06
+pwu_top_w16,power_mw,281.814
+pwu_top_w16,setup_slack_ns,0.163488
+pwu_top_w16,synth_cells,10015
+pwu_top_w16,timed_endpoints,15165
+pwu_top_w16,wire_length_um,1.1136e+06
