@@ -39,7 +39,10 @@ with the kit's extra rules. Rows marked w16 are the W16 derivative: R51 its
 sources, cases and testbench runs, R52 its lane (L) and R53 its top (T) from
 synthesis to sign-off with ``--record``, and R54 the project's own checks
 on its routed levels with the flat run on sign-off's parasitics. R55 gives eight placement draws of the base top
-through the placement repairs, with no timing.
+through the placement repairs, with no timing. R56 is revision 03h, a
+metal change of revision 02h signed off with ``--record`` and its own
+checks, and the W16 top laid out again with revision 03h's RTL and signed
+off with ``--record``, both on the development build of commit 7682170.
 
 .. table:: Runs
 
@@ -90,6 +93,8 @@ through the placement repairs, with no timing.
    R53  w16 T  sign-off (whole)      +0.171    0         +0.047  0            0    6.571 mm2           ef5f262
    R54  w16    own checks, flat      +0.171    0         +0.047  n/a          n/a  6.571 mm2           a760bf6
    R55  top    placement draws       n/a       n/a       n/a     n/a          n/a  5.733 mm2           c9da3a6
+   R56  03h    sign-off (whole)      +0.133    0         +0.040  0            0    5.733 mm2           7682170
+   R56  w16 T  sign-off (whole)      +0.163    0         +0.056  0            0    6.571 mm2           7682170
    ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
 
 2. Records of the project's own checks
@@ -113,15 +118,20 @@ are pictures of the layouts of R45 and R46, which are the same (made by
 ``make layout``, ``make runs/pwu_lane_routed.png`` and ``make
 runs/pwu_top_routed.png``). The routed pictures ring each spare group.
 ``pwu_lane_w16_routed.png`` and ``pwu_top_w16_routed.png`` are the routed
-levels of the W16 derivative of R52 and R53, made by ``make
-runs/pwu_lane_w16_routed.png`` and ``make runs/pwu_top_w16_routed.png``.
+levels of the W16 derivative of R52 and R56 (the top laid out with
+revision 03h's RTL), made by ``make runs/pwu_lane_w16_routed.png`` and
+``make runs/pwu_top_w16_routed.png``, and ``pwu_top_03h_routed.png`` is
+revision 03h's top of R56 (``make runs/pwu_top_03h_routed.png``), with the
+three spare groups whose ties it takes ringed. ``signoff.csv`` also holds
+revision 03h's figures and the W16 levels' (R52, and R56 for the top).
 
 Each of the project's own checks was seen to fail once on a bad input: the
 floorplan check on a crowded floorplan and on a turned SRAM, the scan flush
 on three broken chains, the reset check on a removed reset, the flat timing
 run on its budget misses before they were listed, on iterated copies whose
 nets the lane SPEF names otherwise and on a table with an untimed pin,
-``check_slack.py`` on a final report with -0.100 ns of setup slack,
+the reset crossing test on revision 02h's register file (879 findings,
+R56), ``check_slack.py`` on a final report with -0.100 ns of setup slack,
 ``check_route.py`` on a report with one router violation,
 ``check_ir_split.py`` when given two lane reports and no top report, the
 views check on broken copies of the views (``make views-check-broken``), the

@@ -146,6 +146,37 @@ and the reset crossing test passed, and the flat run on the flow's
 parasitics gave +0.179 ns and +0.062 ns with no miss. The W16 lane's
 sign-off passed again with its recorded figures (SIGNOFF PASS, 30 passed).
 
+The top's sign-off ran with ``--record``, since its layout is new:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
+   SIGNOFF OPEN pwu_top_w16 (not signed off): 29 passed; open: mutants
+
+.. table:: W16 top before and after revision 03h
+
+   ======================================  ===================  ===================
+   Figure                                  R53, R54             R56
+   ======================================  ===================  ===================
+   setup / hold at sign-off (ns)           +0.171 / +0.047      +0.163 / +0.056
+   flat run, sign-off RC (ns)              +0.171 / +0.047      +0.163 / +0.056
+   flat run, flow RC (ns)                  not kept             +0.179 / +0.062
+   worst flow optimism at the top          +22 ps               +19 ps
+   static IR drop, top                     0.525%               0.583%
+   power with the lanes                    281.8 mW             281.81 mW
+   synthesized cells of the top            9,993                10,015
+   mutants, draw and control               25/30, 19/20         25/30, 19/20
+   ======================================  ===================  ===================
+
+The mutant draw's survivors are 2, 7, 12, 17 and 30 with control 92, the
+base top's at the same places. The flat run had no budget miss and no
+negative crossing slack in any session on either parasitics. The lane's
+correlation still misses the 20 ps optimism bound at
+``u_win_mem.capture_data[20]`` (+39 ps), as in R54, and the top's passes.
+
 5. Not run
 ==========
 
