@@ -1307,7 +1307,9 @@ sign-off level names of its own, as listed below.
 ``make w16-tree`` copies the project into a build tree
 (``build/w16/tree``), applies ``eco/rtl.patch``, ``eco/bench.patch``,
 ``eco/rtl_03h.patch``, ``eco/bench_03h.patch`` and ``w16/bench.patch`` there
-and sets ``RUN_WIDTH`` to 16 in the copy's package. Every rule of the base then runs in that tree unchanged and writes
+and sets ``RUN_WIDTH`` to 16 in the copy's package. ``eco/formal_03h.patch``
+adds revision 03h's new synchronizer wrapper to the file lists of the
+project's proofs that read the register file. Every rule of the base then runs in that tree unchanged and writes
 its files under ``build/w16``. The derivative's own layout settings, in
 ``w16/flow/lane.tcl`` and ``w16/flow/top.tcl``, are appended to the copy's
 flow configuration (section 12.6). No RTL change was needed at W = 16, so

@@ -22,6 +22,7 @@ $(W16_TREE)/tree.stamp: $(shell git ls-files $(W16_FOLDERS) $(W16_FILES) 2>/dev/
 	patch -p1 -s -d $(W16_STAGE) < eco/rtl.patch
 	patch -p1 -s -d $(W16_STAGE) < eco/bench.patch
 	patch -p1 -s -d $(W16_STAGE) < eco/rtl_03h.patch
+	patch -p1 -s -d $(W16_STAGE) < eco/formal_03h.patch
 	patch -p1 -s -d $(W16_STAGE) < eco/bench_03h.patch
 	$(if $(wildcard w16/rtl.patch),patch -p1 -s -d $(W16_STAGE) < w16/rtl.patch)
 	patch -p1 -s -d $(W16_STAGE) < w16/bench.patch
