@@ -15,6 +15,11 @@ RESET_CROSSING_DIR   ?= build/reset_crossing/checked
 # Revision 02h, which the broken run must fail on
 RESET_CROSSING_BROKEN_DIR := build/reset_crossing/rev02h
 
+# Revision 03h with the second stage of u_read_request_sync left without
+# reset, which the mutant run must fail on in scenario D
+RESET_CROSSING_MUTANT_RTL := build/reset_crossing/mutant_rtl
+RESET_CROSSING_MUTANT_DIR := build/reset_crossing/mutant
+
 # Delay seeds: +seed is the first, +seeds the count
 RESET_CROSSING_SEED  ?= 1
 RESET_CROSSING_SEEDS ?= 16
@@ -49,7 +54,7 @@ grep -E '^(TRIALS|EDGES|TOTAL|BENCH)' $(1)/sim.log; \
 echo "simulation $$(( $$(date +%s) - start )) s, exit status $$(cat $(1)/sim.status), log $(1)/sim.log"
 endef
 
-.PHONY: reset-crossing reset-crossing-broken
+.PHONY: reset-crossing reset-crossing-broken reset-crossing-mutant
 
 # Passes only on exit 0 and a closing BENCH PASS
 reset-crossing: $(if $(filter $(ECO3_SRC)/rtl,$(RESET_CROSSING_RTL)),$(ECO3_SRC)/rtl.stamp)
@@ -65,3 +70,37 @@ reset-crossing-broken: $(ECO_SRC)/rtl.stamp
 	if [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1)" = "BENCH FAIL" ] && [ "$${count:-0}" -gt 0 ]; then \
 	  echo "fault seen, as it must be: $$count findings on revision 02h"; \
 	else echo "the fault of revision 02h was not seen"; exit 1; fi
+
+# ============================================================================
+# Mutant
+# ============================================================================
+
+# pwu_sync_lost_reset is pwu_sync with its sync stage in a block of its own
+# without reset, and only u_read_request_sync uses it. Each edited file must
+# differ from revision 03h's in exactly the lines of the edit.
+$(RESET_CROSSING_MUTANT_RTL)/rtl.stamp: $(ECO3_SRC)/rtl.stamp tools/reset_crossing.mk
+	@rm -rf $(@D) && mkdir -p $(@D) && cp $(ECO3_SRC)/rtl/*.sv $(@D)/; \
+	sed -e 's/^module pwu_sync #($$/module pwu_sync_lost_reset #(/' \
+	    -e "/^      sync <= '0;$$/d" \
+	    -e '/^      sync <= meta;$$/d' \
+	    -e 's/^  assign q = sync;$$/  always_ff @(posedge clk) begin\n    sync <= meta;\n  end\n\n&/' \
+	    $(ECO3_SRC)/rtl/pwu_sync.sv > $(@D)/pwu_sync_lost_reset.sv; \
+	sed -e 's/^  pwu_sync u_read_request_sync ($$/  pwu_sync_lost_reset u_read_request_sync (/' \
+	    $(ECO3_SRC)/rtl/pwu_apb_regs.sv > $(@D)/pwu_apb_regs.sv; \
+	for pair in pwu_sync.sv:pwu_sync_lost_reset.sv:8 pwu_apb_regs.sv:pwu_apb_regs.sv:2; do \
+	  original=$${pair%%:*}; rest=$${pair#*:}; copy=$${rest%%:*}; lines=$${rest#*:}; \
+	  changed=$$(diff $(ECO3_SRC)/rtl/$$original $(@D)/$$copy | grep -c '^[<>]'); \
+	  if [ "$$changed" != $$lines ]; then \
+	    echo "$(@D)/$$copy differs in $$changed lines, not $$lines"; rm -rf $(@D); exit 1; fi; \
+	done; \
+	touch $@
+
+# Passes only on a closing BENCH FAIL with findings in scenario D
+reset-crossing-mutant: $(RESET_CROSSING_MUTANT_RTL)/rtl.stamp
+	@$(call reset_crossing_run,$(RESET_CROSSING_MUTANT_DIR),$(RESET_CROSSING_MUTANT_RTL),); \
+	log=$(RESET_CROSSING_MUTANT_DIR)/sim.log; \
+	count=$$(awk '/^TOTAL D [a-z]+ [0-9]+$$/ { n += $$4 } END { print n + 0 }' $$log); \
+	if [ "$$(cat $(RESET_CROSSING_MUTANT_DIR)/sim.status)" = 0 ] \
+	   && [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1)" = "BENCH FAIL" ] && [ "$$count" -gt 0 ]; then \
+	  echo "mutant seen, as it must be: $$count findings in scenario D"; \
+	else echo "the mutant of u_read_request_sync was not seen in scenario D"; exit 1; fi
