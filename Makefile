@@ -165,7 +165,7 @@ SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-02h gds-same equiv-final c
                  eco-gatesim-base eco-drain eco-drain-broken base-same base-same-broken \
                  signoff-top-03h equiv-03h mask-changes-03h views-check-03h scan-flush-03h xcheck-03h \
                  flat-timing-03h flat-timing-signoff-03h eco-sim-03h eco-gatesim-03h \
-                 reset-crossing reset-crossing-broken w16-reset-crossing \
+                 reset-crossing reset-crossing-broken reset-crossing-mutant w16-reset-crossing \
                  w16-model w16-cases-check w16-sim w16-bench-w8 w16-floor-locked w16-drain w16-retire-wait \
                  w16-signoff-lane w16-signoff-top w16-gds-same w16-equiv-final w16-check-floorplan \
                  w16-repairs-top w16-spares w16-spares-broken w16-lane-insertion-broken w16-views-check \

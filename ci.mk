@@ -152,7 +152,9 @@ ci-change: layout-02h equiv-02h mask-changes mask-changes-broken layout-03h equi
 # Revision 02h's testbench on the patched RTL, its new checks failing on the
 # base RTL, and broken copies of the patched RTL rejected; revision 03h's
 # testbench on its RTL, and the reset crossing test on revisions 03h and 02h
-ci-change-function: eco-sim eco-sim-base eco-sim-broken eco-sim-03h reset-crossing reset-crossing-broken
+# and on revision 03h with mutant 7 of sign-off's draw
+ci-change-function: eco-sim eco-sim-base eco-sim-broken eco-sim-03h reset-crossing reset-crossing-broken \
+                    reset-crossing-mutant
 
 # The base's DEF and GDS of the lane and both tops against release 1.5's
 ci-base-same: base-same base-same-broken

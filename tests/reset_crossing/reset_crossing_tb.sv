@@ -28,6 +28,14 @@ module reset_crossing_tb;
   localparam real START_LAST_NS  = 22.0;
   localparam real LOAD_FIRST_NS  = -1.98;
   localparam real LOAD_LAST_NS   = 1.0;
+  localparam real PULSE_FIRST_NS = -0.98;
+  localparam real PULSE_LAST_NS  = 121.0;
+
+  // Short core reset pulses release on the second to fourth clk edge after
+  // the assertion. The second is the earliest that the top's synchronizer
+  // gives after a raw pulse of any length.
+  localparam int PULSE_EDGES_MIN = 2;
+  localparam int PULSE_EDGES_MAX = 4;
 
   // Cycles of pclk
   localparam int BUS_BOUND       = 64;
@@ -74,6 +82,31 @@ module reset_crossing_tb;
   logic rst_core_n;
 
   // ==========================================================================
+  // Core-side counters
+  // ==========================================================================
+
+  // Constant in A, B and C. In D the counters clear with the core reset and
+  // stay 0 to the end of the trial, so that a value loaded after the reset
+  // differs from one loaded before it.
+  logic counters_cleared = 1'b0;
+
+  logic [31:0] planes_count;
+  logic [31:0] pose_error_count;
+  logic [31:0] pose_replaced_count;
+  logic [31:0] src_error_count;
+  logic [31:0] latency_count;
+  logic [31:0] pose_count;
+  logic [63:0] clamp_counts;
+
+  assign planes_count        = counters_cleared ? '0 : PLANES;
+  assign pose_error_count    = counters_cleared ? '0 : POSE_ERRORS;
+  assign pose_replaced_count = counters_cleared ? '0 : POSE_REPLACED;
+  assign src_error_count     = counters_cleared ? '0 : SRC_ERRORS;
+  assign latency_count       = counters_cleared ? '0 : LATENCY;
+  assign pose_count          = counters_cleared ? '0 : POSES;
+  assign clamp_counts        = counters_cleared ? '0 : CLAMP_COUNTS;
+
+  // ==========================================================================
   // Register file
   // ==========================================================================
 
@@ -110,13 +143,13 @@ module reset_crossing_tb;
     .pose_held         (1'b0),
     .source_in_plane   (1'b0),
     .stalled           (1'b0),
-    .planes            (PLANES),
-    .pose_errors       (POSE_ERRORS),
-    .pose_replaced     (POSE_REPLACED),
-    .src_errors        (SRC_ERRORS),
-    .latency           (LATENCY),
-    .poses             (POSES),
-    .lane_clamp_count  (CLAMP_COUNTS)
+    .planes            (planes_count),
+    .pose_errors       (pose_error_count),
+    .pose_replaced     (pose_replaced_count),
+    .src_errors        (src_error_count),
+    .latency           (latency_count),
+    .poses             (pose_count),
+    .lane_clamp_count  (clamp_counts)
   );
 
   // ==========================================================================
@@ -129,12 +162,12 @@ module reset_crossing_tb;
   string       reference;
 
   // Totals by scenario and kind
-  localparam int TALLIES = 12;
+  localparam int TALLIES = 19;
 
   string tally_name  [TALLIES];
   int    tally_count [TALLIES];
   int    finding_total;
-  int    trials [3];
+  int    trials [4];
 
   function automatic void name_tallies();
     tally_name[0]  = "A hang";
@@ -149,6 +182,13 @@ module reset_crossing_tb;
     tally_name[9]  = "C staged";
     tally_name[10] = "C final";
     tally_name[11] = "C setup";
+    tally_name[12] = "D hang";
+    tally_name[13] = "D late";
+    tally_name[14] = "D mixed";
+    tally_name[15] = "D stale";
+    tally_name[16] = "D unknown";
+    tally_name[17] = "D early";
+    tally_name[18] = "D setup";
   endfunction
 
   function automatic void finding(input string kind, input string seen, input string expected);
@@ -252,7 +292,8 @@ module reset_crossing_tb;
     apb_penable = 1'b0;
     repeat (2) @(posedge pclk);
     @(posedge clk);
-    rst_core_n <= 1'b1;
+    rst_core_n       <= 1'b1;
+    counters_cleared <= 1'b0;
     @(posedge pclk);
     rst_apb_n <= 1'b1;
     repeat (SETTLE_CYCLES) @(posedge pclk);
@@ -261,15 +302,18 @@ module reset_crossing_tb;
                                  stage_loaded, {stage_fill, stage_enable}),
               "stage_loaded 1, 00");
     end
-    trials[scenario == "A" ? 0 : scenario == "B" ? 1 : 2]++;
+    trials[scenario == "A" ? 0 : scenario == "B" ? 1 : scenario == "C" ? 2 : 3]++;
   endtask
 
-  // Completions by pclk edge after the assertion, the last entry for every
-  // edge after the latest allowed
-  int completion_edges [LATEST_EDGE + 2];
+  // Completions of A and D by pclk edge after the assertion, the last entry
+  // for every edge after the latest allowed
+  int completion_edges [2][LATEST_EDGE + 2];
 
-  // Core reset asserted at offset from the decode edge of a read of PLANES
-  task automatic read_trial();
+  // Core reset asserted at offset from the decode edge of a read of PLANES.
+  // With pulse_edges 0 it stays asserted until the next trial (A), otherwise
+  // it releases on that clk edge after the assertion and the counters clear
+  // with it (D).
+  task automatic read_trial(input int pulse_edges);
     realtime     decode_edge;
     realtime     assertion;
     realtime     done;
@@ -277,7 +321,9 @@ module reset_crossing_tb;
     logic        error;
     logic [31:0] data;
     int          edge_number;
+    int          sweep;
 
+    sweep = (pulse_edges == 0) ? 0 : 1;
     start_trial();
     apb_setup(ADDR_PLANES, 1'b0, '0);
     decode_edge = $realtime + PCLK_PERIOD_NS / 2.0;
@@ -286,6 +332,11 @@ module reset_crossing_tb;
       begin
         #(assertion - $realtime);
         rst_core_n = 1'b0;
+        if (pulse_edges > 0) begin
+          counters_cleared = 1'b1;
+          repeat (pulse_edges) @(posedge clk);
+          rst_core_n <= 1'b1;
+        end
       end
     join_none
     apb_access(done, ready, error, data);
@@ -299,7 +350,7 @@ module reset_crossing_tb;
       return;
     end
     edge_number = (done < assertion) ? 0 : int'($floor((done - assertion) / PCLK_PERIOD_NS)) + 1;
-    completion_edges[edge_number > LATEST_EDGE ? LATEST_EDGE + 1 : edge_number]++;
+    completion_edges[sweep][edge_number > LATEST_EDGE ? LATEST_EDGE + 1 : edge_number]++;
 
     if ((^{ready, error, data}) === 1'bx) begin
       finding("unknown", $sformatf("apb_pready %b, apb_pslverr %b, apb_prdata %h", ready, error, data),
@@ -307,8 +358,8 @@ module reset_crossing_tb;
     end else if (error === 1'b1 && data !== 32'd0) begin
       finding("mixed", $sformatf("apb_pslverr 1 with apb_prdata %h", data), "apb_prdata 0");
     end else if (error === 1'b0 && data !== PLANES) begin
-      finding("mixed", $sformatf("apb_pslverr 0 with apb_prdata %h", data),
-              $sformatf("apb_prdata %h", PLANES));
+      finding(sweep == 0 ? "mixed" : "stale", $sformatf("apb_pslverr 0 with apb_prdata %h", data),
+              $sformatf("apb_prdata %h, the value before the assertion", PLANES));
     end else if (error === 1'b1 && edge_number == 0) begin
       finding("early", "apb_pslverr 1 before the assertion", "apb_pslverr 0");
     end
@@ -421,7 +472,7 @@ module reset_crossing_tb;
       steps = int'((READ_LAST_NS - READ_FIRST_NS) / STEP_NS);
       for (int step = 0; step <= steps; step++) begin
         offset = READ_FIRST_NS + step * STEP_NS;
-        read_trial();
+        read_trial(0);
       end
 
       // Both directions between 0 and 3, a seed each, so that a mix of the
@@ -446,13 +497,34 @@ module reset_crossing_tb;
       $display("INFO seed %0d done at %0.1f us", seed, $realtime / 1000.0);
     end
 
+    // D runs after the other scenarios of all seeds, so that their clock
+    // phases do not depend on D. Pulse lengths are taken in turn, so every
+    // length meets every part of the read within a few steps.
+    for (seed = first_seed; seed < first_seed + seeds; seed++) begin
+      set_seed(seed);
+
+      scenario  = "D";
+      reference = "from the decode edge";
+      steps = int'((PULSE_LAST_NS - PULSE_FIRST_NS) / STEP_NS);
+      for (int step = 0; step <= steps; step++) begin
+        offset = PULSE_FIRST_NS + step * STEP_NS;
+        read_trial(PULSE_EDGES_MIN + step % (PULSE_EDGES_MAX - PULSE_EDGES_MIN + 1));
+      end
+
+      $display("INFO seed %0d of D done at %0.1f us", seed, $realtime / 1000.0);
+    end
+
     // Totals
     $display("TRIALS A %0d", trials[0]);
     $display("TRIALS B %0d", trials[1]);
     $display("TRIALS C %0d", trials[2]);
-    $display("EDGES A before %0d first %0d second %0d third %0d fourth %0d later %0d",
-             completion_edges[0], completion_edges[1], completion_edges[2],
-             completion_edges[3], completion_edges[4], completion_edges[5]);
+    $display("TRIALS D %0d", trials[3]);
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      $display("EDGES %s before %0d first %0d second %0d third %0d fourth %0d later %0d",
+               sweep == 0 ? "A" : "D", completion_edges[sweep][0], completion_edges[sweep][1],
+               completion_edges[sweep][2], completion_edges[sweep][3], completion_edges[sweep][4],
+               completion_edges[sweep][5]);
+    end
     for (int i = 0; i < TALLIES; i++) begin
       $display("TOTAL %s %0d", tally_name[i], tally_count[i]);
     end
