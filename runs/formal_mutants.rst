@@ -472,7 +472,29 @@ simulator was not traced. The runs are now repeatable only for the same
 RTL and tools. A change to either can move a counterexample, and a trace
 that the replay cannot map would then fail the step in every run.
 
-8. Not covered
+8. Revision 03h
+===============
+
+The proofs hold revisions 01h and 02h, whose RTL they read. On revision
+03h's RTL, run in the W16 tree (``make w16-formal``, R56), every proof and
+cover passes except mutant 7's, which fails at frame 19 with a
+counterexample. Revision 03h gives ``read_hold`` no reset, so the argument
+of section 1 no longer holds for it: ``read_hold`` is a reader of the
+changed flop that the core reset does not clear. In the counterexample a
+read's acknowledge has reached ``pclk``, and a core reset pulse asserts and
+releases at the next ``clk`` edge. At that edge the mutant, whose
+``read_request_clk`` is still 1, loads ``read_hold`` with the core value
+after the reset, and at the next ``pclk`` edge the read completes without
+``apb_pslverr`` with that value instead of the value read before the reset.
+
+Mutant 7 is therefore observable on revision 03h and the W16 derivative.
+The locked testbench does not make that case, so sign-off's draw still
+counts it a survivor. The reset crossing test's scenario D makes it: short
+core reset pulses across a read whose counters the reset clears. It finds
+the mutant (``make reset-crossing-mutant``, 5,425 completions with a value
+read after the reset) and nothing on revision 03h itself (R56).
+
+9. Not covered
 ==============
 
 * Mutants 29 (``pwu_strip_buf.sv:273``, word 0 compare of ``first_write``
