@@ -1612,8 +1612,12 @@ show the fault, because each register then takes the same value. The
 reset-crossing test (``make reset-crossing``) therefore runs the register
 file's netlist with a delay of its own on each register's input and sweeps
 each reset's assertion across the cycles of a core-side read, a
-configuration start and a configuration load. It fails on revision 02h's
+configuration start and a configuration load, and short core reset pulses
+across a read whose counters the reset clears. It fails on revision 02h's
 RTL (``make reset-crossing-broken``) and passes on revision 03h's and the
-W16 derivative's. Equivalence of the changed netlist with revision 03h's
+W16 derivative's. Without a reset on ``read_hold``, a ``read_request``
+synchronizer whose second stage kept its value through a short core reset
+would reload ``read_hold`` after the reset and return that value, which
+``make reset-crossing-mutant`` shows. Equivalence of the changed netlist with revision 03h's
 RTL, sign-off with a ``[frozen]`` table against revision 02h, the scan
 flush, the reset X-check and the flat run are as for revision 02h (R56).

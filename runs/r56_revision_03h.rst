@@ -56,8 +56,35 @@ ns, 16 seeds) and sweeps the resets in 50 ps steps across a core-side read
 
 On revision 03h a failed read completes at the third ``pclk`` edge after
 the assertion, and at the fourth (493 trials) when the assertion falls
-inside the flag register's input delay. The locked bench with
-``eco/bench_03h.patch`` passed its 13 runs on revision 03h's RTL (``make
+inside the flag register's input delay.
+
+The proofs of the surviving mutants were run on revision 03h's RTL in the
+W16 tree (``make w16-formal``). Every proof and cover passed except mutant
+7's (``u_read_request_sync``'s second stage without reset), which failed at
+frame 19: a core reset pulse released at the first ``clk`` edge after it
+lets the mutant reload ``read_hold``, which revision 03h no longer clears,
+with the value after the reset, and a read whose acknowledge was already in
+``pclk`` returns it without ``apb_pslverr``. Scenario D was added to the
+test for that case, short core reset pulses (released on the second to
+fourth ``clk`` edge) across a read, with the counters cleared by the reset:
+
+.. code-block:: text
+
+   revision 02h, all scenarios
+   TOTAL D hang 244, mixed 153, stale 327
+   TOTAL findings 1603
+   BENCH FAIL
+
+   mutant 7 on revision 03h (make reset-crossing-mutant)
+   TOTAL D stale 5425
+   TOTAL findings 5425
+   BENCH FAIL
+
+   revision 03h, and its RTL at RUN_WIDTH 16
+   TOTAL findings 0
+   BENCH PASS
+
+The locked bench with ``eco/bench_03h.patch`` passed its 13 runs on revision 03h's RTL (``make
 eco-sim-03h``). The model has no metastability, no clock or gate delays,
 and covers the register file alone (``tests/reset_crossing/README.rst``).
 
@@ -180,6 +207,6 @@ correlation still misses the 20 ps optimism bound at
 5. Not run
 ==========
 
-The kit's extra DRC rules were not run on either top. The W16 proofs
-(``make w16-formal``) and their seeded faults were not run again. No
-placement draws were made on the new netlists.
+The kit's extra DRC rules were not run on either top. The proofs' seeded
+faults were not run on revision 03h's RTL. No placement draws were made on
+the new netlists.
