@@ -59,8 +59,9 @@ the assertion, and at the fourth (493 trials) when the assertion falls
 inside the flag register's input delay.
 
 The proofs of the surviving mutants were run on revision 03h's RTL in the
-W16 tree (``make w16-formal``). Every proof and cover passed except mutant
-7's (``u_read_request_sync``'s second stage without reset), which failed at
+W16 tree (``make w16-formal``, 423 s on 3 jobs). Every proof and cover
+passed, the east-credit proof of mutant 17 among them, which R54 left
+undecided at its 900 s time-out, except mutant 7's (``u_read_request_sync``'s second stage without reset), which failed at
 frame 19: a core reset pulse released at the first ``clk`` edge after it
 lets the mutant reload ``read_hold``, which revision 03h no longer clears,
 with the value after the reset, and a read whose acknowledge was already in
