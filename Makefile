@@ -229,7 +229,8 @@ correlation-lane correlation-top: correlation-%: build/%/final.v
 	  CORRELATION_OUT=build/$*/correlation/signoff_fast; \
 	  $(call run_layout,$*,scripts/correlation_timing.tcl,correlation_signoff_fast,,fast)
 	$(PYTHON) scripts/correlation.py --level $* --build build/$* --signoff $(CORRELATION_SIGNOFF)/pwu_$* \
-	  --work build/$*/correlation | tee build/$*/reports/correlation.rpt; test $${PIPESTATUS[0]} -eq 0
+	  --work build/$*/correlation --pending signoff/pending $(if $(CORRELATION_KEY_$*),--key $(CORRELATION_KEY_$*)) \
+	  | tee build/$*/reports/correlation.rpt; test $${PIPESTATUS[0]} -eq 0
 
 # The lane's slow SPEF with the resistance factor of 1.17 that the flow once
 # used must fail

@@ -190,6 +190,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="the level's sign-off folder")
     parser.add_argument("--work", required=True, help="folder of the correlation sessions")
     parser.add_argument("--corners", default="slow typ fast")
+    parser.add_argument("--pending", help="pending list, whose row KEY lets the misses pass")
+    parser.add_argument("--key", help="the level's pending key, correlation_LEVEL by default")
     parser.add_argument("--flow-spef", action="append", default=[], metavar="CORNER=FILE",
                         help="a SPEF to judge in place of the flow's own")
     args = parser.parse_args()
@@ -292,8 +294,22 @@ def main():
                             f"beyond {OPTIMISM_NS} ns")
 
     print("\n".join(lines))
+
+    # A miss that the pending list names passes as listed; a listed level
+    # that no longer misses fails, so that the stale row is removed
+    key = args.key or f"correlation_{args.level}"
+    listed = False
+    if args.pending:
+        with open(args.pending) as handle:
+            listed = any(line.split()[:1] == [key] for line in handle)
     for failure in failures:
-        print(f"FAIL {failure}")
+        print(f"{'LIST' if listed else 'FAIL'} {failure}")
+    if failures and listed:
+        print(f"LIST correlation {args.level}: {len(failures)} bounds missed, listed as {key}")
+        return 0
+    if listed:
+        print(f"FAIL correlation {args.level}: no bound missed, but {key} is still listed")
+        return 1
     print(f"{'FAIL' if failures else 'PASS'} correlation {args.level}: {len(failures)} bounds missed")
     return 1 if failures else 0
 

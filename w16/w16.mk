@@ -118,7 +118,8 @@ include w16/probe.mk
 # top go through the same stages and checks as the base. The tree's sign-off
 # folder, build/w16/signoff, holds the derivative's runs under the base's
 # level names, which the correlation, IR split and flat runs read.
-W16_MAKE        = $(MAKE) --no-print-directory -C $(W16_TREE) LAYOUT_THREADS=$(LAYOUT_THREADS)
+W16_MAKE        = $(MAKE) --no-print-directory -C $(W16_TREE) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+                  CORRELATION_KEY_lane=correlation_lane_w16 CORRELATION_KEY_top=correlation_top_w16
 W16_SIGNOFF    := $(W16_DIR)/signoff
 W16_TREE_STEPS := synth equiv layout views layout-lane equiv-final check-floorplan repairs-top spares \
                   spares-broken lane-insertion lane-insertion-broken gds-same gds-same-broken \
