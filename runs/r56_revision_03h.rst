@@ -208,6 +208,10 @@ correlation still misses the 20 ps optimism bound at
 5. Not run
 ==========
 
-The kit's extra DRC rules were not run on either top. The proofs' seeded
-faults were not run on revision 03h's RTL. No placement draws were made on
-the new netlists.
+The kit's extra DRC rules were not run on either top. No placement draws
+were made on the new netlists. ``make w16-formal-mutants-broken`` (362 s)
+saw eight of its nine seeded faults fail their proofs on revision 03h's RTL
+at W = 16. The window bound's seeded fault, a test at 62 that is the
+highest at which a sample offset changes sides at W = 8, passed its proof
+there, so that proof is not seen to fail at W = 16; its mutant (33 of
+pwu_top's draw) is not in the W16 draw.
