@@ -43,6 +43,8 @@ through the placement repairs, with no timing. R56 is revision 03h, a
 metal change of revision 02h signed off with ``--record`` and its own
 checks, and the W16 top laid out again with revision 03h's RTL and signed
 off with ``--record``, both on the development build of commit 7682170.
+R57 is the release run of commit 7682170 from a clean checkout, all six
+levels and every project step, and its row gives the base top's figures.
 
 .. table:: Runs
 
@@ -95,6 +97,7 @@ off with ``--record``, both on the development build of commit 7682170.
    R55  top    placement draws       n/a       n/a       n/a     n/a          n/a  5.733 mm2           c9da3a6
    R56  03h    sign-off (whole)      +0.133    0         +0.040  0            0    5.733 mm2           7682170
    R56  w16 T  sign-off (whole)      +0.163    0         +0.056  0            0    6.571 mm2           7682170
+   R57  all    release run           +0.134    0         +0.040  0            0    5.733 mm2           7682170
    ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
 
 2. Records of the project's own checks
