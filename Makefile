@@ -18,6 +18,7 @@ include tools/layout.mk
 include eco/eco.mk
 include eco/bench.mk
 include eco/revision_03h.mk
+include eco/revision_04h.mk
 include w16/w16.mk
 -include tools/eco.mk
 -include tools/reset_crossing.mk

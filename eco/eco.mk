@@ -56,6 +56,38 @@ $(ECO3_SRC)/bench.stamp: $(ECO_SRC)/bench.stamp eco/bench_03h.patch
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Revision 04h sources
+# ----------------------------------------------------------------------------
+
+# Revision 03h's copies with eco/rtl_04h.patch and eco/bench_04h.patch on
+# top: the read handshake's clk half mended, ID 04h
+ECO4_SRC       := build/eco/src_04h
+ECO4_RTL_FILES := $(patsubst $(ECO3_SRC)/%,$(ECO4_SRC)/%,$(ECO3_RTL_FILES))
+ECO4_TB        := $(ECO4_SRC)/tb
+
+.PHONY: eco-rtl-04h eco-bench-04h
+
+eco-rtl-04h: $(ECO4_SRC)/rtl.stamp
+
+eco-bench-04h: $(ECO4_SRC)/bench.stamp
+
+$(ECO4_SRC)/rtl.stamp: $(ECO3_SRC)/rtl.stamp eco/rtl_04h.patch
+	rm -rf $(ECO4_SRC)/rtl
+	mkdir -p $(ECO4_SRC)
+	cp -r $(ECO3_SRC)/rtl $(ECO4_SRC)/rtl
+	patch -p1 -s -d $(ECO4_SRC) < eco/rtl_04h.patch
+	touch $@
+
+$(ECO4_SRC)/bench.stamp: $(ECO3_SRC)/bench.stamp eco/bench_04h.patch
+	rm -rf $(ECO4_TB) $(ECO4_SRC)/model $(ECO4_SRC)/tests
+	mkdir -p $(ECO4_SRC)
+	cp -r $(ECO3_TB) $(ECO4_TB)
+	cp -r $(ECO3_SRC)/model $(ECO4_SRC)/model
+	cp -r $(ECO3_SRC)/tests $(ECO4_SRC)/tests
+	patch -p1 -s -d $(ECO4_SRC) < eco/bench_04h.patch
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Changed top on the routed base
 # ----------------------------------------------------------------------------
 

@@ -173,7 +173,7 @@ reason = "the core reset clears only the first pclk stage of the core-in-reset f
 scheme = "synchroniser"
 from   = ["u_apb_regs.cfg_request", "u_apb_regs.cfg_ack", "u_apb_regs.read_request", "u_apb_regs.read_ack"]
 modes  = ["func"]
-reason = "four-phase request and acknowledge, each through a two-stage synchronizer; a reset of either side clears its own half at once, and the other side takes that through the same synchronizer"
+reason = "four-phase request and acknowledge, each through a two-stage synchronizer; a reset of either side clears its own half at once, and the other side takes that through the same synchronizer; after a core reset clk answers a read request that is still high as a new one and loads read_hold again, and pclk can take that value under the acknowledge given before the reset, a fault of this revision that revision 04h mends"
 
 [[crossing]]
 scheme = "qualified"
@@ -191,7 +191,7 @@ reason = "register select held in pclk while read_request is high, used in clk o
 scheme = "qualified"
 from   = ["u_apb_regs.read_hold"]
 modes  = ["func"]
-reason = "read data held in clk while read_ack is high, taken in pclk on the synchronized acknowledge; it has no reset, so a core reset cannot change it while pclk takes it"
+reason = "read data held in clk while read_ack is high, taken in pclk on the synchronized acknowledge; it has no reset, but clk loads it again for a read request still high after a core reset, which pclk can take under the acknowledge given before the reset, a fault of this revision that revision 04h mends"
 
 # Scan shift
 [[crossing]]

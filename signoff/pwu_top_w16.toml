@@ -143,12 +143,19 @@ from   = ["u_core_reset_sync.sync"]
 modes  = ["func"]
 reason = "the core reset clears only the first pclk stage of the core-in-reset flag, at its assertion, and that stage releases on the first pclk edge after the core; the second stage has no reset, so pclk registers read the assertion from the first pclk edge after it and the release from the second, both at pclk edges"
 
-# Configuration and read handshakes
+# Configuration handshake
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.cfg_request", "u_apb_regs.cfg_ack", "u_apb_regs.read_request", "u_apb_regs.read_ack"]
+from   = ["u_apb_regs.cfg_request", "u_apb_regs.cfg_ack"]
 modes  = ["func"]
-reason = "four-phase request and acknowledge, each through a two-stage synchronizer; a reset of either side clears its own half at once, and the other side takes that through the same synchronizer"
+reason = "four-phase request and acknowledge, each through a two-stage synchronizer; a reset of either side clears its own half at once, and the other side takes that through the same synchronizer; a request still high after a core reset is taken again and stages cfg_data, which pclk holds while the request is high, so the staging registers take the configuration being sent"
+
+# Read handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.read_request", "u_apb_regs.read_ack"]
+modes  = ["func"]
+reason = "four-phase request and acknowledge, each through a two-stage synchronizer; the APB reset clears read_request and the acknowledge synchronizer at once, and clk lowers read_ack once it sees the request fall; the core reset clears read_ack and read_armed at once, and the request synchronizer has no reset, so after the release it gives the request's level and a request that was high during the reset is not answered until it has been seen low; pclk therefore takes only an acknowledge given before the core reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -166,7 +173,7 @@ reason = "register select held in pclk while read_request is high, used in clk o
 scheme = "qualified"
 from   = ["u_apb_regs.read_hold"]
 modes  = ["func"]
-reason = "read data held in clk while read_ack is high, taken in pclk on the synchronized acknowledge; it has no reset, so a core reset cannot change it while pclk takes it"
+reason = "read data held in clk while read_ack is high, taken in pclk on the synchronized acknowledge; it has no reset and is loaded only for a request that clk answers, and after a core reset clk answers no request that was high during it, so neither reset changes it while pclk takes it; a read that the APB reset abandons is never returned"
 
 # Scan shift
 [[crossing]]

@@ -2,7 +2,7 @@
 # w16.mk    W16 derivative, built in a patched copy of the project
 # ----------------------------------------------------------------------------
 
-# The derivative is the same design at RUN_WIDTH = 16 with revision 03h's
+# The derivative is the same design at RUN_WIDTH = 16 with revision 04h's
 # function. Make stages a copy of the project, patches it and syncs it into
 # a tree whose build folder is W16_DIR, so that every rule of the base runs
 # there unchanged and writes build/w16/lane, build/w16/top and so on.
@@ -24,6 +24,8 @@ $(W16_TREE)/tree.stamp: $(shell git ls-files $(W16_FOLDERS) $(W16_FILES) 2>/dev/
 	patch -p1 -s -d $(W16_STAGE) < eco/rtl_03h.patch
 	patch -p1 -s -d $(W16_STAGE) < eco/formal_03h.patch
 	patch -p1 -s -d $(W16_STAGE) < eco/bench_03h.patch
+	patch -p1 -s -d $(W16_STAGE) < eco/rtl_04h.patch
+	patch -p1 -s -d $(W16_STAGE) < eco/bench_04h.patch
 	$(if $(wildcard w16/rtl.patch),patch -p1 -s -d $(W16_STAGE) < w16/rtl.patch)
 	patch -p1 -s -d $(W16_STAGE) < w16/bench.patch
 	sed -i -E 's/(localparam int RUN_WIDTH += )8;/\1$(W16_WIDTH);/' $(W16_STAGE)/rtl/pwu_pkg.sv
