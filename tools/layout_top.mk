@@ -66,3 +66,8 @@ runs/pwu_top_02h_routed.png: build/top_02h/final.def flow/common/image.tcl eco/r
 # a bar over the registers on each tie
 runs/pwu_top_03h_routed.png: build/top_03h/final.def flow/common/image.tcl eco/revision_03h.list
 	$(call run_image,top_03h,build/top_03h/final.def,$@,800)
+
+# Picture of revision 04h: the spare groups that it uses ringed, and a bar
+# over the cells of each new net
+runs/pwu_top_04h_routed.png: build/top_04h/final.def flow/common/image.tcl eco/revision_04h.list
+	$(call run_image,top_04h,build/top_04h/final.def,$@,800)
