@@ -6,14 +6,18 @@
 # Settings
 # ============================================================================
 
-# The RTL folder under test, revision 03h's by default. Every .sv file in it
+# The RTL folder under test, revision 04h's by default. Every .sv file in it
 # is read, the package first, unless RESET_CROSSING_FILES lists the files.
-RESET_CROSSING_RTL   ?= $(ECO3_SRC)/rtl
+RESET_CROSSING_RTL   ?= $(ECO4_SRC)/rtl
 RESET_CROSSING_FILES ?=
 RESET_CROSSING_DIR   ?= build/reset_crossing/checked
 
 # Revision 02h, which the broken run must fail on
 RESET_CROSSING_BROKEN_DIR := build/reset_crossing/rev02h
+
+# Revision 03h, which must pass A to D and fail in the later scenarios
+RESET_CROSSING_03H_RTL := $(ECO3_SRC)/rtl
+RESET_CROSSING_03H_DIR := build/reset_crossing/rev03h
 
 # Revision 03h with the second stage of u_read_request_sync left without
 # reset, which the mutant run must fail on in scenario D
@@ -54,10 +58,13 @@ grep -E '^(TRIALS|EDGES|TOTAL|BENCH)' $(1)/sim.log; \
 echo "simulation $$(( $$(date +%s) - start )) s, exit status $$(cat $(1)/sim.status), log $(1)/sim.log"
 endef
 
-.PHONY: reset-crossing reset-crossing-broken reset-crossing-mutant
+.PHONY: reset-crossing reset-crossing-broken reset-crossing-broken-03h reset-crossing-mutant
+
+# A revision's RTL folder is made first when it is the one under test
+reset_crossing_stamp = $(foreach src,$(ECO_SRC) $(ECO3_SRC) $(ECO4_SRC),$(if $(filter $(src)/rtl,$(1)),$(src)/rtl.stamp))
 
 # Passes only on exit 0 and a closing BENCH PASS
-reset-crossing: $(if $(filter $(ECO3_SRC)/rtl,$(RESET_CROSSING_RTL)),$(ECO3_SRC)/rtl.stamp)
+reset-crossing: $(call reset_crossing_stamp,$(RESET_CROSSING_RTL))
 	@$(call reset_crossing_run,$(RESET_CROSSING_DIR),$(RESET_CROSSING_RTL),$(RESET_CROSSING_FILES)); \
 	test "$$(cat $(RESET_CROSSING_DIR)/sim.status)" = 0 \
 	  && test "$$(grep -E '^BENCH (PASS|FAIL)$$' $(RESET_CROSSING_DIR)/sim.log | tail -1)" = "BENCH PASS"
@@ -70,6 +77,19 @@ reset-crossing-broken: $(ECO_SRC)/rtl.stamp
 	if [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1)" = "BENCH FAIL" ] && [ "$${count:-0}" -gt 0 ]; then \
 	  echo "fault seen, as it must be: $$count findings on revision 02h"; \
 	else echo "the fault of revision 02h was not seen"; exit 1; fi
+
+# Revision 03h must end in BENCH FAIL with findings from E on and none in
+# A to D. Both sums need their TOTAL lines, so a run cut short fails.
+reset-crossing-broken-03h: $(call reset_crossing_stamp,$(RESET_CROSSING_03H_RTL))
+	@$(call reset_crossing_run,$(RESET_CROSSING_03H_DIR),$(RESET_CROSSING_03H_RTL),); \
+	log=$(RESET_CROSSING_03H_DIR)/sim.log; \
+	early=$$(awk '/^TOTAL [A-D] [a-z]+ [0-9]+$$/ { n += $$4; lines++ } END { print lines ? n : "none" }' $$log); \
+	later=$$(awk '/^TOTAL [E-K] [a-z]+ [0-9]+$$/ { n += $$4; lines++ } END { print lines ? n : "none" }' $$log); \
+	if [ "$$(cat $(RESET_CROSSING_03H_DIR)/sim.status)" = 0 ] \
+	   && [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1)" = "BENCH FAIL" ] \
+	   && [ "$$early" = 0 ] && [ "$$later" != none ] && [ "$$later" -gt 0 ]; then \
+	  echo "fault seen, as it must be: $$later findings from E on, none in A to D"; \
+	else echo "revision 03h not as required: $$early findings in A to D, $$later from E on"; exit 1; fi
 
 # ============================================================================
 # Mutant
