@@ -37,6 +37,29 @@ module reset_crossing_tb;
   localparam int PULSE_EDGES_MIN = 2;
   localparam int PULSE_EDGES_MAX = 4;
 
+  // Slow pclk sweeps cover six periods from the decode edge. Their periods
+  // are multiples of 50 ps, so rising pclk edges stay on the grid.
+  localparam real SLOW_FIRST_NS  = -0.98;
+  localparam int  SLOW_CYCLES    = 6;
+  localparam real E_PERIOD_NS    = 40.0;
+  localparam real E_STEP_NS      = 0.05;
+  localparam real F_PERIOD_NS    = 32.25;
+  localparam real F_STEP_NS      = 0.05;
+  localparam real G_PERIOD_NS    = 97.3;
+  localparam real G_STEP_NS      = 0.1;
+
+  // Stopped pclk. The assertion follows the falling edge at which pclk
+  // stops, and the restart follows the release edge of clk by a delay that
+  // ends in 13 ps, so that the restarted edges fall back on the 50 ps grid.
+  localparam real HOLD_FIRST_NS    = 0.02;
+  localparam real HOLD_STEP_NS     = 0.5;
+  localparam int  HOLD_STEPS       = 40;
+  localparam real RESTART_FIRST_NS = 0.013;
+  localparam real RESTART_STEP_NS  = 0.25;
+  localparam int  RESTART_STEPS    = 160;
+  localparam int  STOP_EDGES_MIN   = 2;
+  localparam int  STOP_EDGES_MAX   = 23;
+
   // Cycles of pclk
   localparam int BUS_BOUND       = 64;
   localparam int LATEST_EDGE     = 4;
@@ -63,7 +86,26 @@ module reset_crossing_tb;
   logic pclk = 1'b0;
   logic clk  = 1'b0;
 
-  always #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  // pclk stops low at the first falling edge with pclk_hold set and
+  // restarts with a rising edge the moment it clears. The restart waits for
+  // the clearing edge rather than the level, so that a hold set again in
+  // the same time step cannot keep pclk stopped.
+  real pclk_half_ns = PCLK_PERIOD_NS / 2.0;
+  bit  pclk_hold    = 1'b0;
+
+  always begin
+    #(pclk_half_ns) pclk = ~pclk;
+    if (!pclk && pclk_hold) begin
+      @(negedge pclk_hold);
+      pclk = 1'b1;
+    end
+  end
+
+  // Rising pclk edges so far. Updated after the edge, so a process woken by
+  // the edge still reads the count before it.
+  int pclk_rises = 0;
+
+  always @(posedge pclk) pclk_rises <= pclk_rises + 1;
 
   initial begin
     #(CLK_PHASE_NS);
@@ -85,9 +127,9 @@ module reset_crossing_tb;
   // Core-side counters
   // ==========================================================================
 
-  // Constant in A, B and C. In D the counters clear with the core reset and
-  // stay 0 to the end of the trial, so that a value loaded after the reset
-  // differs from one loaded before it.
+  // Constant in A, B and C. From D on the counters clear with the core
+  // reset and stay 0 to the end of the trial, so that a value loaded after
+  // the reset differs from one loaded before it.
   logic counters_cleared = 1'b0;
 
   logic [31:0] planes_count;
@@ -161,39 +203,39 @@ module reset_crossing_tb;
   real         offset;
   string       reference;
 
-  // Totals by scenario and kind
-  localparam int TALLIES = 19;
+  // Scenarios A to K, and the reads among them whose core reset releases
+  localparam int    SCENARIOS   = 11;
+  localparam string PULSE_READS = "DEFGHIJK";
 
-  string tally_name  [TALLIES];
-  int    tally_count [TALLIES];
+  string tally_name  [$];
+  int    tally_count [$];
   int    finding_total;
-  int    trials [4];
+  int    trials [SCENARIOS];
+
+  function automatic int scenario_index(input string name);
+    return name[0] - "A";
+  endfunction
+
+  function automatic void add_tallies(input string name, input string kinds [$]);
+    foreach (kinds[i]) begin
+      tally_name.push_back({name, " ", kinds[i]});
+      tally_count.push_back(0);
+    end
+  endfunction
 
   function automatic void name_tallies();
-    tally_name[0]  = "A hang";
-    tally_name[1]  = "A late";
-    tally_name[2]  = "A mixed";
-    tally_name[3]  = "A unknown";
-    tally_name[4]  = "A early";
-    tally_name[5]  = "A setup";
-    tally_name[6]  = "B staged";
-    tally_name[7]  = "B final";
-    tally_name[8]  = "B setup";
-    tally_name[9]  = "C staged";
-    tally_name[10] = "C final";
-    tally_name[11] = "C setup";
-    tally_name[12] = "D hang";
-    tally_name[13] = "D late";
-    tally_name[14] = "D mixed";
-    tally_name[15] = "D stale";
-    tally_name[16] = "D unknown";
-    tally_name[17] = "D early";
-    tally_name[18] = "D setup";
+    add_tallies("A", '{"hang", "late", "mixed", "unknown", "early", "setup"});
+    add_tallies("B", '{"staged", "final", "setup"});
+    add_tallies("C", '{"staged", "final", "setup"});
+    for (int i = 0; i < PULSE_READS.len(); i++) begin
+      add_tallies(PULSE_READS.substr(i, i),
+                  '{"hang", "late", "mixed", "stale", "unknown", "early", "setup"});
+    end
   endfunction
 
   function automatic void finding(input string kind, input string seen, input string expected);
     finding_total++;
-    for (int i = 0; i < TALLIES; i++) begin
+    foreach (tally_name[i]) begin
       if (tally_name[i] == {scenario, " ", kind}) tally_count[i]++;
     end
     $display("FINDING %s seed %0d offset %+0.2f ns %s: %s: saw %s, expected %s",
@@ -302,55 +344,27 @@ module reset_crossing_tb;
                                  stage_loaded, {stage_fill, stage_enable}),
               "stage_loaded 1, 00");
     end
-    trials[scenario == "A" ? 0 : scenario == "B" ? 1 : scenario == "C" ? 2 : 3]++;
+    trials[scenario_index(scenario)]++;
   endtask
 
-  // Completions of A and D by pclk edge after the assertion, the last entry
-  // for every edge after the latest allowed
-  int completion_edges [2][LATEST_EDGE + 2];
+  // Completions of the reads by pclk edge after the assertion, the last
+  // entry for every edge after the latest allowed
+  int completion_edges [SCENARIOS][LATEST_EDGE + 2];
 
-  // Core reset asserted at offset from the decode edge of a read of PLANES.
-  // With pulse_edges 0 it stays asserted until the next trial (A), otherwise
-  // it releases on that clk edge after the assertion and the counters clear
-  // with it (D).
-  task automatic read_trial(input int pulse_edges);
-    realtime     decode_edge;
-    realtime     assertion;
-    realtime     done;
-    logic        ready;
-    logic        error;
-    logic [31:0] data;
-    int          edge_number;
-    int          sweep;
+  // Completion of a read caught by a core reset. rises is the count of
+  // pclk edges after the assertion up to the completion, and done is zero
+  // on a hang.
+  task automatic judge_read(input realtime assertion, input int rises, input realtime done,
+                            input logic ready, input logic error, input logic [31:0] data);
+    int edge_number;
 
-    sweep = (pulse_edges == 0) ? 0 : 1;
-    start_trial();
-    apb_setup(ADDR_PLANES, 1'b0, '0);
-    decode_edge = $realtime + PCLK_PERIOD_NS / 2.0;
-    assertion   = decode_edge + offset;
-    fork
-      begin
-        #(assertion - $realtime);
-        rst_core_n = 1'b0;
-        if (pulse_edges > 0) begin
-          counters_cleared = 1'b1;
-          repeat (pulse_edges) @(posedge clk);
-          rst_core_n <= 1'b1;
-        end
-      end
-    join_none
-    apb_access(done, ready, error, data);
-    wait fork;
-
-    // Edges of pclk after the assertion up to the completing one, 0 when
-    // the read completed first
     if (done == 0.0) begin
       finding("hang", $sformatf("no apb_pready in %0d pclk cycles", BUS_BOUND),
               $sformatf("completion by pclk edge %0d after the assertion", LATEST_EDGE));
       return;
     end
-    edge_number = (done < assertion) ? 0 : int'($floor((done - assertion) / PCLK_PERIOD_NS)) + 1;
-    completion_edges[sweep][edge_number > LATEST_EDGE ? LATEST_EDGE + 1 : edge_number]++;
+    edge_number = (done < assertion) ? 0 : rises;
+    completion_edges[scenario_index(scenario)][edge_number > LATEST_EDGE ? LATEST_EDGE + 1 : edge_number]++;
 
     if ((^{ready, error, data}) === 1'bx) begin
       finding("unknown", $sformatf("apb_pready %b, apb_pslverr %b, apb_prdata %h", ready, error, data),
@@ -358,7 +372,7 @@ module reset_crossing_tb;
     end else if (error === 1'b1 && data !== 32'd0) begin
       finding("mixed", $sformatf("apb_pslverr 1 with apb_prdata %h", data), "apb_prdata 0");
     end else if (error === 1'b0 && data !== PLANES) begin
-      finding(sweep == 0 ? "mixed" : "stale", $sformatf("apb_pslverr 0 with apb_prdata %h", data),
+      finding(scenario == "A" ? "mixed" : "stale", $sformatf("apb_pslverr 0 with apb_prdata %h", data),
               $sformatf("apb_prdata %h, the value before the assertion", PLANES));
     end else if (error === 1'b1 && edge_number == 0) begin
       finding("early", "apb_pslverr 1 before the assertion", "apb_pslverr 0");
@@ -367,6 +381,42 @@ module reset_crossing_tb;
       finding("late", $sformatf("completion at pclk edge %0d after the assertion", edge_number),
               $sformatf("edge %0d at the latest", LATEST_EDGE));
     end
+  endtask
+
+  // Core reset asserted at offset from the decode edge of a read of PLANES.
+  // With pulse_edges 0 it stays asserted until the next trial (A), otherwise
+  // it releases on that clk edge after the assertion and the counters clear
+  // with it (D to G).
+  task automatic read_trial(input int pulse_edges);
+    realtime     decode_edge;
+    realtime     assertion;
+    realtime     done;
+    logic        ready;
+    logic        error;
+    logic [31:0] data;
+    int          rises_before;
+    int          rises_done;
+
+    start_trial();
+    apb_setup(ADDR_PLANES, 1'b0, '0);
+    decode_edge = $realtime + pclk_half_ns;
+    assertion   = decode_edge + offset;
+    fork
+      begin
+        #(assertion - $realtime);
+        rises_before = pclk_rises;
+        rst_core_n   = 1'b0;
+        if (pulse_edges > 0) begin
+          counters_cleared = 1'b1;
+          repeat (pulse_edges) @(posedge clk);
+          rst_core_n <= 1'b1;
+        end
+      end
+    join_none
+    apb_access(done, ready, error, data);
+    rises_done = pclk_rises;
+    wait fork;
+    judge_read(assertion, rises_done - rises_before, done, ready, error, data);
   endtask
 
   // Core reset asserted at offset from the pclk edge that starts the
@@ -448,6 +498,77 @@ module reset_crossing_tb;
     check_final(2'b00);
   endtask
 
+  // pclk stopped during a read of PLANES: low from the falling edge after
+  // the stop point, with a core reset of pulse_edges clk cycles asserted
+  // hold_delay after that edge, and restarted restart_delay after the
+  // release. Stop points: 0 the decode edge, 1 the edge that raises
+  // read_request, 2 the edge that takes read_ack into the first stage of
+  // u_read_ack_sync, 3 the edge that raises read_ack_pclk.
+  task automatic stopped_trial(input int stop_point, input real hold_delay, input int pulse_edges,
+                               input real restart_delay);
+    realtime     assertion;
+    realtime     done;
+    logic        ready;
+    logic        error;
+    logic [31:0] data;
+    int          rises_before;
+    int          rises_done;
+    bit          stopped;
+
+    start_trial();
+    apb_setup(ADDR_PLANES, 1'b0, '0);
+    fork
+      begin
+        fork
+          begin
+            case (stop_point)
+              0:       @(posedge pclk);
+              1:       @(posedge dut.read_request);
+              2:       @(posedge dut.\u_read_ack_sync.meta );
+              default: @(posedge dut.read_ack_pclk);
+            endcase
+            stopped = 1'b1;
+          end
+          repeat (BUS_BOUND) @(posedge pclk);
+        join_any
+        disable fork;
+
+        if (stopped) begin
+          pclk_hold = 1'b1;
+          @(negedge pclk);
+          #(hold_delay);
+          assertion        = $realtime;
+          rises_before     = pclk_rises;
+          rst_core_n       = 1'b0;
+          counters_cleared = 1'b1;
+          repeat (pulse_edges) @(posedge clk);
+          rst_core_n <= 1'b1;
+          #(restart_delay);
+          pclk_hold = 1'b0;
+        end
+      end
+    join_none
+    apb_access(done, ready, error, data);
+    rises_done = pclk_rises;
+    wait fork;
+
+    if (!stopped) begin
+      finding("setup", "read completed without reaching the stop point", "a stop");
+      return;
+    end
+    judge_read(assertion, rises_done - rises_before, done, ready, error, data);
+  endtask
+
+  // pclk period changed while stopped, restarting on the rising edge that
+  // would have come next, so that rising edges stay on the 50 ps grid
+  task automatic set_pclk_period(input real period);
+    pclk_hold = 1'b1;
+    @(negedge pclk);
+    #(pclk_half_ns);
+    pclk_half_ns = period / 2.0;
+    pclk_hold    = 1'b0;
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -455,8 +576,49 @@ module reset_crossing_tb;
   int unsigned first_seed = 1;
   int unsigned seeds      = 4;
 
+  string scenario_names = "ADEFGHIJK";
+
+  // Short pulses across a read at a slow pclk, all seeds
+  task automatic slow_sweep(input string name, input real period, input real step);
+    int steps;
+    set_pclk_period(period);
+    scenario  = name;
+    reference = $sformatf("from the decode edge, pclk %0.2f ns", period);
+    steps = int'(SLOW_CYCLES * period / step);
+    for (seed = first_seed; seed < first_seed + seeds; seed++) begin
+      set_seed(seed);
+      for (int step_number = 0; step_number <= steps; step_number++) begin
+        offset = SLOW_FIRST_NS + step_number * step;
+        read_trial(PULSE_EDGES_MIN + step_number % (PULSE_EDGES_MAX - PULSE_EDGES_MIN + 1));
+      end
+      $display("INFO seed %0d of %s done at %0.1f us", seed, name, $realtime / 1000.0);
+    end
+    set_pclk_period(PCLK_PERIOD_NS);
+  endtask
+
+  // Every reset length meets every restart delay. The assertion delay is
+  // taken in turn, shifted by one from one length to the next.
+  task automatic stopped_sweep(input string name, input int stop_point, input string point);
+    real restart_delay;
+    scenario = name;
+    for (seed = first_seed; seed < first_seed + seeds; seed++) begin
+      set_seed(seed);
+      for (int pulse_edges = STOP_EDGES_MIN; pulse_edges <= STOP_EDGES_MAX; pulse_edges++) begin
+        for (int step = 0; step < RESTART_STEPS; step++) begin
+          offset        = HOLD_FIRST_NS + ((step + pulse_edges) % HOLD_STEPS) * HOLD_STEP_NS;
+          restart_delay = RESTART_FIRST_NS + step * RESTART_STEP_NS;
+          reference     = $sformatf("from the stop after %s, reset of %0d clk cycles, restart %0.3f ns %s",
+                                    point, pulse_edges, restart_delay, "after the release");
+          stopped_trial(stop_point, offset, pulse_edges, restart_delay);
+        end
+      end
+      $display("INFO seed %0d of %s done at %0.1f us", seed, name, $realtime / 1000.0);
+    end
+  endtask
+
   initial begin
     int steps;
+    int index;
 
     name_tallies();
 
@@ -514,18 +676,29 @@ module reset_crossing_tb;
       $display("INFO seed %0d of D done at %0.1f us", seed, $realtime / 1000.0);
     end
 
+    // Slow pclk
+    slow_sweep("E", E_PERIOD_NS, E_STEP_NS);
+    slow_sweep("F", F_PERIOD_NS, F_STEP_NS);
+    slow_sweep("G", G_PERIOD_NS, G_STEP_NS);
+
+    // Stopped pclk
+    stopped_sweep("H", 0, "the decode edge");
+    stopped_sweep("I", 1, "the rise of read_request");
+    stopped_sweep("J", 2, "read_ack entering u_read_ack_sync");
+    stopped_sweep("K", 3, "the rise of read_ack_pclk");
+
     // Totals
-    $display("TRIALS A %0d", trials[0]);
-    $display("TRIALS B %0d", trials[1]);
-    $display("TRIALS C %0d", trials[2]);
-    $display("TRIALS D %0d", trials[3]);
-    for (int sweep = 0; sweep < 2; sweep++) begin
-      $display("EDGES %s before %0d first %0d second %0d third %0d fourth %0d later %0d",
-               sweep == 0 ? "A" : "D", completion_edges[sweep][0], completion_edges[sweep][1],
-               completion_edges[sweep][2], completion_edges[sweep][3], completion_edges[sweep][4],
-               completion_edges[sweep][5]);
+    for (int i = 0; i < SCENARIOS; i++) begin
+      $display("TRIALS %c %0d", "A" + i, trials[i]);
     end
-    for (int i = 0; i < TALLIES; i++) begin
+    for (int i = 0; i < scenario_names.len(); i++) begin
+      index = scenario_index(scenario_names.substr(i, i));
+      $display("EDGES %c before %0d first %0d second %0d third %0d fourth %0d later %0d",
+               scenario_names[i], completion_edges[index][0], completion_edges[index][1],
+               completion_edges[index][2], completion_edges[index][3], completion_edges[index][4],
+               completion_edges[index][5]);
+    end
+    foreach (tally_name[i]) begin
       $display("TOTAL %s %0d", tally_name[i], tally_count[i]);
     end
     $display("TOTAL findings %0d", finding_total);
