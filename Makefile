@@ -166,7 +166,10 @@ SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-02h gds-same equiv-final c
                  eco-gatesim-base eco-drain eco-drain-broken base-same base-same-broken \
                  signoff-top-03h equiv-03h mask-changes-03h views-check-03h scan-flush-03h xcheck-03h \
                  flat-timing-03h flat-timing-signoff-03h eco-sim-03h eco-gatesim-03h \
-                 reset-crossing reset-crossing-broken reset-crossing-mutant w16-reset-crossing \
+                 signoff-top-04h equiv-04h mask-changes-04h views-check-04h scan-flush-04h xcheck-04h \
+                 flat-timing-04h flat-timing-signoff-04h eco-sim-04h eco-gatesim-04h \
+                 reset-crossing reset-crossing-broken reset-crossing-broken-03h reset-crossing-mutant \
+                 w16-reset-crossing \
                  w16-model w16-cases-check w16-sim w16-bench-w8 w16-floor-locked w16-drain w16-retire-wait \
                  w16-signoff-lane w16-signoff-top w16-gds-same w16-equiv-final w16-check-floorplan \
                  w16-repairs-top w16-spares w16-spares-broken w16-lane-insertion-broken w16-views-check \
@@ -174,10 +177,11 @@ SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-02h gds-same equiv-final c
                  w16-signoff-slack w16-signoff-ir-split
 
 # Every step runs and is reported, so that one failure does not hide another.
-# The base is built first, then revision 02h on its routed database and
-# revision 03h on 02h's, then the W16 derivative in its own tree.
+# The base is built first, then revision 02h on its routed database,
+# revision 03h on 02h's and revision 04h on 03h's, then the W16 derivative
+# in its own tree.
 signoff: layout views layout-02h views-02h change-timing-02h layout-03h views-03h change-timing-03h \
-         w16-layout w16-views
+         layout-04h views-04h change-timing-04h w16-layout w16-views
 	@mkdir -p build/signoff
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -142,19 +142,23 @@ ci-formal: formal-pose-commit formal-pose-commit-broken
 
 ci-serializer-drain: serializer-drain
 
-# Revision 02h on the routed base: the change stage, its equivalence with
-# the patched RTL (and the base's failure of it), the masks it changes and
+# Revision 02h on the routed base, and revisions 03h and 04h each on the
+# revision before: the change stage, its equivalence with the patched RTL
+# (and the earlier netlist's failure of it), the masks it changes and
 # sign-off's frozen check
-ci-change: layout-02h equiv-02h mask-changes mask-changes-broken layout-03h equiv-03h mask-changes-03h
+ci-change: layout-02h equiv-02h mask-changes mask-changes-broken layout-03h equiv-03h mask-changes-03h \
+           layout-04h equiv-04h mask-changes-04h
 	signoff run signoff/pwu_top_02h.toml --only frozen --out $(CI_DIR)/frozen_02h
 	signoff run signoff/pwu_top_03h.toml --only frozen --out $(CI_DIR)/frozen_03h
+	signoff run signoff/pwu_top_04h.toml --only frozen --out $(CI_DIR)/frozen_04h
 
 # Revision 02h's testbench on the patched RTL, its new checks failing on the
-# base RTL, and broken copies of the patched RTL rejected; revision 03h's
-# testbench on its RTL, and the reset crossing test on revisions 03h and 02h
-# and on revision 03h with mutant 7 of sign-off's draw
-ci-change-function: eco-sim eco-sim-base eco-sim-broken eco-sim-03h reset-crossing reset-crossing-broken \
-                    reset-crossing-mutant
+# base RTL, and broken copies of the patched RTL rejected; the testbench of
+# revisions 03h and 04h on their RTL, and the reset crossing test on
+# revision 04h, on revisions 02h and 03h, which fail it, and on revision 03h
+# with mutant 7 of sign-off's draw
+ci-change-function: eco-sim eco-sim-base eco-sim-broken eco-sim-03h eco-sim-04h reset-crossing \
+                    reset-crossing-broken reset-crossing-broken-03h reset-crossing-mutant
 
 # The base's DEF and GDS of the lane and both tops against release 1.5's
 ci-base-same: base-same base-same-broken
