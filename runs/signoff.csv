@@ -93,23 +93,43 @@ pwu_top_03h,setup_slack_ns,0.132863
 pwu_top_03h,synth_cells,10215
 pwu_top_03h,timed_endpoints,15170
 pwu_top_03h,wire_length_um,1.11507e+06
+pwu_top_04h,bench_cycles,321854
+pwu_top_04h,bench_paced_plane_cycles,32002
+pwu_top_04h,bench_plane_cycles,32003
+pwu_top_04h,bench_pose_latency_cycles,31
+pwu_top_04h,bench_run_width,8
+pwu_top_04h,bench_stalled,0
+pwu_top_04h,cell_area_um2,272096
+pwu_top_04h,core_area_um2,5.70282e+06
+pwu_top_04h,die_area_um2,5.73331e+06
+pwu_top_04h,excepted_endpoints,298
+pwu_top_04h,exceptions,12
+pwu_top_04h,hold_slack_ns,0.039617
+pwu_top_04h,lane_bit_cycles,256024
+pwu_top_04h,max_delays_ns,6.45
+pwu_top_04h,period_ns,6.45
+pwu_top_04h,power_mw,227.454
+pwu_top_04h,setup_slack_ns,0.132863
+pwu_top_04h,synth_cells,10242
+pwu_top_04h,timed_endpoints,15170
+pwu_top_04h,wire_length_um,1.11535e+06
 pwu_top_w16,bench_cycles,161854
 pwu_top_w16,bench_paced_plane_cycles,16384
 pwu_top_w16,bench_plane_cycles,16003
 pwu_top_w16,bench_pose_latency_cycles,29
 pwu_top_w16,bench_run_width,16
 pwu_top_w16,bench_stalled,0
-pwu_top_w16,cell_area_um2,274932
+pwu_top_w16,cell_area_um2,274836
 pwu_top_w16,core_area_um2,6.53667e+06
 pwu_top_w16,die_area_um2,6.57112e+06
 pwu_top_w16,excepted_endpoints,298
 pwu_top_w16,exceptions,12
-pwu_top_w16,hold_slack_ns,0.055583
+pwu_top_w16,hold_slack_ns,0.050244
 pwu_top_w16,lane_bit_cycles,256048
 pwu_top_w16,max_delays_ns,6.45
 pwu_top_w16,period_ns,6.45
-pwu_top_w16,power_mw,281.814
-pwu_top_w16,setup_slack_ns,0.163488
-pwu_top_w16,synth_cells,10015
-pwu_top_w16,timed_endpoints,15165
-pwu_top_w16,wire_length_um,1.1136e+06
+pwu_top_w16,power_mw,281.867
+pwu_top_w16,setup_slack_ns,0.176231
+pwu_top_w16,synth_cells,9962
+pwu_top_w16,timed_endpoints,15168
+pwu_top_w16,wire_length_um,1.12106e+06
