@@ -20,8 +20,11 @@ description. These notes cover what the chip around the block must provide
 and what it receives. Release 1.5 adds revision 02h of the top, which
 differs from release 1.4 in the top's metal layers alone (section 15).
 Release 1.6 adds revision 03h, a further change of the top's metal layers
-that mends its reset crossings (section 15.4), and the W16 derivative, the
-block of revision 03h built at W = 16 (section 16).
+that mends its reset crossings (section 15.4), and the W16 derivative.
+Release 1.7 adds revision 04h, a change of the metal layers that mends the
+core-side read across a core reset (section 15.5), and gives the W16
+derivative the same function, as the block of revision 04h built at W = 16
+(section 16).
 
 The figures of release 1.4 (outline, scan chains, spare cells, static IR
 drop and power) come from its release run R46 (run record "R46 Release 1.4
@@ -208,19 +211,24 @@ stages are left out of the scan chains.
                                                     (30.72, 18.90) um
    ``u_apb_regs.u_core_out_of_reset_sync``   pclk   the core-in-reset flag. The core reset clears the
                                                     first stage at once, and the second, without reset
-                                                    in revision 03h, takes it at the next ``pclk`` edge
-                                                    (revisions 01h and 02h clear both at once). Set two
-                                                    ``pclk`` edges after the release
+                                                    from revision 03h on, takes it at the next ``pclk``
+                                                    edge (revisions 01h and 02h clear both at once). Set
+                                                    two ``pclk`` edges after the release
    ``u_apb_regs.u_cfg_request_sync``         clk    request of the configuration handshake
    ``u_apb_regs.u_cfg_ack_sync``             pclk   acknowledge of the configuration handshake
-   ``u_apb_regs.u_read_request_sync``        clk    request of a core-side register read
+   ``u_apb_regs.u_read_request_sync``        clk    request of a core-side register read. Without reset
+                                                    in revision 04h, so that after a core reset it gives
+                                                    the request's level
    ``u_apb_regs.u_read_ack_sync``            pclk   acknowledge of a core-side register read
    ========================================  =====  ========================================================
 
 The configuration word, the read select and the read value cross as data
-that is held for the whole handshake. In revision 03h the configuration word
-and the read value have no reset, so that the other domain's reset cannot
-change them while they are taken. The constraints bound every path
+that is held for the whole handshake. From revision 03h on the configuration
+word and the read value have no reset, so that the other domain's reset
+cannot change them while they are taken. In revision 04h the core side
+answers a read request only once it has seen the request low after a core
+reset, so the read value is not loaded again under an acknowledge that
+``pclk`` took before the reset. The constraints bound every path
 between ``clk`` and ``pclk``, and the wire from each reset pin to its
 synchronizer, to 6.45 ns with no hold relation. The five synchronizers of
 the register file lie in the south-west corner, with their cells placed
@@ -381,9 +389,11 @@ the crossing to ``clk``. While the core is in reset, from the first
 release, core-side accesses complete at once with ``apb_pslverr`` and read
 0, so software that sees this error right after a core reset should retry.
 Revisions 01h and 02h can hang a core-side read, or return a mixed value
-without error, when the core reset asserts during it (interface
-description, section 7.5), so software on them should not access
-core-side registers while it may assert the core reset. The block has no interrupt output, and software
+without error, when the core reset asserts during it, and revision 03h can
+return the value after the reset without error (interface description,
+section 7.5), so software on these revisions should not access core-side
+registers while it may assert the core reset. Revision 04h and the W16
+derivative need no such care. The block has no interrupt output, and software
 polls ``STATUS`` and the counters.
 
 8. Scan
@@ -1177,17 +1187,45 @@ below TopMetal1, and 7 masks change against revision 02h, Metal1 to Metal4
 and Via1 to Via3. The chains and the clock tree are those of revision 02h.
 
 The APB side then sees a core reset at the first ``pclk`` edge after its
-assertion, every register of it at the same edge, and no reset changes a
-value while the other domain takes it. A core-side read caught by a core
-reset fails within three ``pclk`` cycles or completes with the value read,
-and never hangs. The chip needs nothing new, and software may access
-core-side registers at any time. The moment and the cases are in the
-interface description, sections 6.2, 7.5 and 10. ``make equiv-03h`` proves
-the changed netlist equal to the patched RTL and shows revision 02h's
-netlist failing against it, and ``make reset-crossing`` runs the register
-file with a delay of its own on each register's input across the reset
-assertions, where revision 02h fails (``make reset-crossing-broken``). Its
-views are in ``build/views_03h/`` (``make views-03h``).
+assertion, every register of it at the same edge, and no reset changes the
+flag, the configuration word or the read value while the other domain takes
+them. The core side still takes a read request that is raised across a
+core reset as a new one and loads the read value again, which a read can
+then return without ``apb_pslverr`` (interface description, section 7.5),
+so software on revision 03h should not access core-side registers while it
+may assert the core reset. ``make equiv-03h`` proves the changed netlist
+equal to the patched RTL and shows revision 02h's netlist failing against
+it. Its views are in ``build/views_03h/`` (``make views-03h``).
+
+15.5 Revision 04h
+-----------------
+
+Revision 04h is a change of revision 03h's top in the metal layers alone
+(specification, section 14). The request synchronizer of the core-side read
+loses its reset, by moving its two reset pins to a spare tie. A spare
+``clk`` flop of the nearest west group, with two NAND2 and two inverters of
+its group, holds ``read_armed``, through which the request reaches
+``read_ack`` and the read value's load only once it has been seen low after
+a core reset. An inverter and a NAND2 of the APB group and two restored
+pins set ``ID.revision`` to 04h. No cell is added, removed, moved or
+resized, 19 nets are rerouted below TopMetal1, and 9 masks change against
+revision 03h, Metal1 to Metal5 and Via1 to Via4. The chains and the clock
+tree are those of revision 03h.
+
+A core-side read caught by a core reset then fails within three ``pclk``
+cycles, or completes with the value read before the assertion, at every
+``pclk`` frequency up to 50 MHz, with ``pclk`` stopped and for every reset
+length, and it never hangs. The chip needs nothing new. The two
+synchronizer stages without reset take ``read_request`` at every ``clk``
+edge, and the APB reset holds it at 0, so they are known two ``clk`` edges
+after ``clk`` starts, before the core reset can release. Software may access
+core-side registers at any time. ``make equiv-04h`` proves the changed
+netlist equal to the patched RTL and shows revision 03h's netlist failing
+against it, and ``make reset-crossing`` runs the register file with a delay
+of its own on each register's input across the reset assertions, where
+revisions 02h and 03h fail (``make reset-crossing-broken`` and ``make
+reset-crossing-broken-03h``). Its views are in ``build/views_04h/``
+(``make views-04h``).
 
 16. W16 derivative
 ==================
@@ -1195,15 +1233,15 @@ views are in ``build/views_03h/`` (``make views-03h``).
 16.1 Levels and views
 ---------------------
 
-The W16 derivative is the block of revision 03h built at W = 16
+The W16 derivative is the block of revision 04h built at W = 16
 (specification, section 12). A plane takes 16,000 cycles of runs, and
-``ID`` reads 0x5057_0310. The module and instance names are those of the
+``ID`` reads 0x5057_0410. The module and instance names are those of the
 base (``pwu_top``, ``pwu_lane``, ``u_lane0`` to ``u_lane3``), so the chip
 instantiates the derivative as it does the base, and its view files carry
 the base's names. ``pwu_lane_w16`` and ``pwu_top_w16`` are the names of its
 sign-off levels only (``signoff/pwu_lane_w16.toml`` and
 ``signoff/pwu_top_w16.toml``). Its ports and registers differ from revision
-03h as the interface description gives in section 13, and its outline is
+04h as the interface description gives in section 13, and its outline is
 that of the specification, section 12.6. The figures of sections 2 to 15
 are those of W = 8.
 
@@ -1220,9 +1258,11 @@ layout. The view sets of all four designs are listed below.
    ``build/views/``      01h, W = 8   1.4      both levels' sets of section 13.1 (``make views``)
    ``build/views_02h/``  02h, W = 8   1.5      the changed top's set and a copy of the lane's
                                                (section 15.1, ``make views-02h``)
-   ``build/views_03h/``  03h, W = 8   1.6      the same for revision 03h (section 15.3, ``make
+   ``build/views_03h/``  03h, W = 8   1.6      the same for revision 03h (section 15.4, ``make
                                                views-03h``)
-   ``build/w16/views/``  03h, W = 16  1.6      both levels' sets of section 13.1, written from
+   ``build/views_04h/``  04h, W = 8   1.7      the same for revision 04h (section 15.5, ``make
+                                               views-04h``)
+   ``build/w16/views/``  04h, W = 16  1.7      both levels' sets of section 13.1, written from
                                                the derivative's routed levels, in ``pwu_lane/``
                                                and ``pwu_top/`` (``make w16-views``)
    ====================  ===========  =======  ==================================================

@@ -15,11 +15,10 @@ through the homography of a pose update, and sends the result as strips of
 Software sets the fill value and the enable through APB and reads status and
 counters there. The run width W, the number of output bits that each lane
 makes per cycle, is 8 in this build and can be read in ``ID.run_width``. Figures
-that depend on it are given for W = 8. This description covers revisions 01h,
-02h and 03h, which differ only in two register fields and in the moment at
-which the APB side sees a core reset (section 7.5). The W16 derivative of
-release 1.6 is revision 03h built at W = 16, and section 13 gives where it
-differs. The block has the interfaces below.
+that depend on it are given for W = 8. This description covers revisions 01h
+to 04h, which differ only in two register fields and in how the APB side
+takes a core reset (section 7.5). The W16 derivative of release 1.7 is
+revision 04h built at W = 16, and section 13 gives where it differs. The block has the interfaces below.
 
 .. table:: Interfaces
 
@@ -283,7 +282,7 @@ spreads: the distributor stops writing rows that the stalled lane has not
 released, so ``src_tready`` goes low, and the next plane starts only when
 the stalled lane has issued its last run. The other buses send the strips
 that are complete. The integration notes give the drain rate that full speed
-needs. In revisions 02h and 03h the first run credit that a quarter holds
+needs. In revisions 02h to 04h the first run credit that a quarter holds
 back sets ``STATUS.stalled`` (section 7.4).
 
 6. APB
@@ -344,18 +343,24 @@ the core reset asserts until two ``pclk`` edges after its release. An
 assertion within the setup time of that edge is counted from the next edge.
 Revisions 01h and 02h count it from the assertion itself. A core-side access
 decoded in that time completes in its first access cycle with
-``apb_pslverr`` and reads 0. In revision 03h a core-side access decoded at
-the first ``pclk`` edge after the assertion is taken as for a running core:
+``apb_pslverr`` and reads 0. In revisions 03h and 04h a core-side access
+decoded at the first ``pclk`` edge after the assertion is taken as for a
+running core:
 a read waits and then fails as below, and a write completes without
 ``apb_pslverr`` and has no effect, as every core-side write.
 
 A core-side read that has raised ``apb_pready`` when the core reset asserts
 completes with the value read. One that has not completes within three
 ``pclk`` cycles of the assertion with ``apb_pslverr`` and reads 0, except
-that in revision 03h a read whose acknowledge is taken at the first ``pclk``
-edge after the assertion completes with the value read. In revision 03h an
-assertion within the setup time of that edge moves the completion one edge
-later.
+that in revisions 03h and 04h a read whose acknowledge is taken at the first
+``pclk`` edge after the assertion completes with the value read. In
+revisions 03h and 04h an assertion within the setup time of that edge moves
+the completion one edge later. In revision 04h the value read is the
+register's value at a ``clk`` edge before the assertion, at every ``pclk``
+frequency, with ``pclk`` stopped during the reset and for every reset
+length, because after the release the core answers no read request that
+was raised before it. Revision 03h can instead return a value loaded after
+the assertion (section 7.5).
 
 7. Registers
 ============
@@ -375,7 +380,8 @@ only.
    ======  ==============  ======  ======  ==================  =========================================
    0x000   ID              RO      APB     0x5057_0108 (01h),  identification and run width
                                            0x5057_0208 (02h),
-                                           0x5057_0308 (03h)
+                                           0x5057_0308 (03h),
+                                           0x5057_0408 (04h)
    0x004   CTRL            RW      APB     0x0000_0000         enable and fill value
    0x008   STATUS          RO      core    0x0000_0000         plane, pose, source, staging and stall
                                                                state
@@ -405,7 +411,8 @@ ignore writes. SCRATCH holds all 32 bits written.
    ========  ======  ===========  ========  ===================================================
    ID        31:16   code         5057h     design code
    ID        15:8    revision     01h to    design revision, 01h in release 1.4, 02h in
-                                  03h       release 1.5 and 03h in release 1.6
+                                  04h       release 1.5, 03h in release 1.6 and 04h in
+                                            release 1.7
    ID        7:0     run_width    08h       W, output bits per lane per cycle
    CTRL      0       enable       0         planes may start
    CTRL      1       fill         0         value of a sample that takes the fill rule
@@ -421,7 +428,7 @@ ignore writes. SCRATCH holds all 32 bits written.
                                             taken
    STATUS    3       staged       0         the staging register has been loaded since the
                                             core reset
-   STATUS    4       stalled      0         revisions 02h and 03h, 0 in 01h. Some quarter
+   STATUS    4       stalled      0         revisions 02h to 04h, 0 in 01h. Some quarter
                                             has held back a run credit since the core reset
                                             (section 7.4)
    ========  ======  ===========  ========  ===================================================
@@ -466,7 +473,7 @@ with the configuration last staged.
 7.4 Stall flag
 --------------
 
-In revisions 02h and 03h ``STATUS.stalled`` records that the strip
+In revisions 02h to 04h ``STATUS.stalled`` records that the strip
 buffering of a quarter has run out. A quarter owes its lane a run credit for every run that
 it captures, and returns the credit once its two strip SRAMs have room for
 one more run than it has already promised (section 12.2). A quarter holds
@@ -500,23 +507,29 @@ integration notes (section 15) describe its use.
 7.5 Revisions
 -------------
 
-Revision 01h is the design of release 1.4, revision 02h that of release 1.5
-and revision 03h that of release 1.6. At the ports and registers they differ
-only as below. Every port, every other register and field and every other
-transfer rule of this description are the same in all three.
+Revision 01h is the design of release 1.4, revision 02h that of release 1.5,
+revision 03h that of release 1.6 and revision 04h that of release 1.7. At
+the ports and registers they differ only as below. Every port, every other
+register and field and every other transfer rule of this description are
+the same in all four.
 
 .. table:: Differences between revisions
 
-   ====================  ===========  =========================  =========================
-   Item                  01h          02h                        03h
-   ====================  ===========  =========================  =========================
-   ``ID``                0x5057_0108  0x5057_0208                0x5057_0308
-   ``ID.revision``       01h          02h                        03h
-   ``STATUS[4]``         reads 0      ``stalled`` (section 7.4)  ``stalled`` (section 7.4)
-   core reset seen by    at the       at the assertion           at the first ``pclk``
-   the APB side          assertion                               edge after it (section
-                                                                 6.2)
-   ====================  ===========  =========================  =========================
+   ====================  ===========  ==============  ==============  ================
+   Item                  01h          02h             03h             04h
+   ====================  ===========  ==============  ==============  ================
+   ``ID``                0x5057_0108  0x5057_0208     0x5057_0308     0x5057_0408
+   ``ID.revision``       01h          02h             03h             04h
+   ``STATUS[4]``         reads 0      ``stalled``     ``stalled``     ``stalled``
+                                      (section 7.4)   (section 7.4)   (section 7.4)
+   core reset seen by    at the       at the          at the first    at the first
+   the APB side          assertion    assertion       ``pclk`` edge   ``pclk`` edge
+                                                      after it        after it
+   core-side read        can hang or  can hang or     can return a    fails, or returns
+   caught by a core      return a     return a mixed  value loaded    the value read
+   reset                 mixed value  value           after the       before the reset
+                                                      reset           (section 6.2)
+   ====================  ===========  ==============  ==============  ================
 
 Software that reads ``stalled`` should check ``ID.revision`` first, because
 a block of revision 01h reads the bit as 0 whatever its serializers do.
@@ -529,9 +542,18 @@ that read without ``apb_pready`` until an APB reset, or complete it without
 ``apb_pslverr`` with a value that mixes the register's bits with zeros. A
 core reset at a configuration start, or an APB reset while ``clk`` loads
 the configuration, can stage a value that was never written to ``CTRL``.
-Software on these revisions should not access core-side registers while it
-may assert the core reset. Revision 03h has none of these faults
-(specification, section 13).
+
+Revision 03h mends those three registers, but its core side takes a read
+request that is still raised after a core reset as a new one and loads the
+read value again. When that load comes before the first ``pclk`` edge after
+the assertion, a read whose acknowledge reached ``pclk`` before the reset
+completes without ``apb_pslverr`` with the value after the reset (0 for a
+counter), or with a mix of that value and the one read when the load falls
+in the setup time of that edge. This needs a short core reset with a
+``pclk`` period longer than four ``clk`` periods (25.8 ns), or ``pclk``
+stopped during the read and the reset. Software on revisions 01h to 03h should not access core-side
+registers while it may assert the core reset. Revision 04h has none of
+these faults (specification, section 14).
 
 8. Scan
 =======
@@ -652,12 +674,13 @@ address or resource, or states that their order is free.
    two ``CTRL`` writes within one handshake            the last value written is staged
    core-side APB access and core reset assertion       as section 6.2 gives. A waiting read completes within three
                                                        ``pclk`` cycles with ``apb_pslverr``, or with the value read
-                                                       once that has reached ``pclk``.
-   configuration transfer and core reset assertion     revision 03h: the transfer in flight completes after the
-                                                       release and the configuration is sent again
-   configuration load in ``clk`` and APB reset         revision 03h: the staging register takes the value of the
-   assertion                                           transfer in flight, a value written to ``CTRL``, and the
-                                                       default after the release
+                                                       before the assertion once its acknowledge has reached
+                                                       ``pclk`` (revision 04h, section 7.5 for the others).
+   configuration transfer and core reset assertion     revisions 03h and 04h: the transfer in flight completes after
+                                                       the release and the configuration is sent again
+   configuration load in ``clk`` and APB reset         revisions 03h and 04h: the staging register takes the value
+   assertion                                           of the transfer in flight, a value written to ``CTRL``, and
+                                                       the default after the release
    APB access in the first cycle after a core reset    APB-side registers respond normally, core-side accesses get
                                                        ``apb_pslverr`` until two ``pclk`` edges after the release
    APB access during an APB reset                      does not complete while the reset lasts
@@ -838,8 +861,8 @@ arrive up to 0.2 ns before the lane's mean clock arrival.
 13. W16 derivative
 ==================
 
-The W16 derivative is the block of revision 03h built at W = 16. At the
-ports and registers it differs from revision 03h only as below. Every other
+The W16 derivative is the block of revision 04h built at W = 16. At the
+ports and registers it differs from revision 04h only as below. Every other
 port, register, field, transfer rule, reset effect and budget of this
 description holds for it unchanged, and so do the lane's ports, protocol and
 budgets of section 12 with W = 16.
@@ -847,9 +870,9 @@ budgets of section 12 with W = 16.
 .. table:: Differences of the W16 derivative
 
    ===========================================  ==================  ==================
-   Item                                         Revision 03h        W16 derivative
+   Item                                         Revision 04h        W16 derivative
    ===========================================  ==================  ==================
-   ``ID``                                       0x5057_0308         0x5057_0310
+   ``ID``                                       0x5057_0408         0x5057_0410
    ``ID.run_width``                             08h                 10h
    lane ``run_data``                            8 bits              16 bits
    cycles of runs a plane                       32,000              16,000

@@ -73,18 +73,20 @@ starts a new update with the next word.
 
 The ``pclk`` domain sees the core's state in the core-in-reset flag, a
 two-stage ``pclk`` synchronizer whose first stage the core reset clears. In
-revision 03h and the W16 derivative the second stage has no reset and takes
-the assertion at the first ``pclk`` edge after it, so every register of the
-APB side sees it at that edge (section 13). In revisions 01h and 02h the
-core reset clears both stages at once. In every revision the flag shows the
-release two ``pclk`` edges after the core synchronizer releases. While the
-flag shows the core in reset, an APB access to a core-side register
-completes in its first access cycle with ``apb_pslverr`` set, and a read
-returns 0. A core-side read that is waiting for the core when the core reset
-asserts completes within three ``pclk`` cycles with ``apb_pslverr`` set,
-except one whose value reaches ``pclk`` by the flag's edge, which completes
-with that value. APB-only registers (``ID``, ``CTRL``, ``SCRATCH``) respond
-normally throughout.
+revisions 03h and 04h and the W16 derivative the second stage has no reset
+and takes the assertion at the first ``pclk`` edge after it, so every
+register of the APB side sees it at that edge (section 13). In revisions
+01h and 02h the core reset clears both stages at once. In every revision the
+flag shows the release two ``pclk`` edges after the core synchronizer
+releases. While the flag shows the core in reset, an APB access to a
+core-side register completes in its first access cycle with
+``apb_pslverr`` set, and a read returns 0. A core-side read that is waiting
+for the core when the core reset asserts completes within three ``pclk``
+cycles with ``apb_pslverr`` set, except one whose acknowledge reaches
+``pclk`` by the flag's edge, which completes with the value read before the
+assertion. After the release the core answers no read request that was
+raised before it (section 14). APB-only registers (``ID``, ``CTRL``,
+``SCRATCH``) respond normally throughout.
 
 2.2 APB reset alone
 -------------------
@@ -1268,8 +1270,9 @@ landings on the spare cells' pins.
 ==================
 
 Release 1.6 adds a derivative of the block at the planned run width, W = 16,
-with the function of revision 03h (section 13). A plane takes about 16,000 cycles instead
-of 32,000, and each lane holds more cells. The base stays as released. It is
+and release 1.7 gives it the function of revision 04h (sections 13 and 14).
+A plane takes about 16,000 cycles instead of 32,000, and each lane holds
+more cells. The base stays as released. It is
 built at W = 8 by the rule of section 10, its revisions 01h and 02h keep
 building from their own sources, and ``make base-same`` holds their DEF and
 GDS to the SHA-256 sums of release 1.5.
@@ -1283,22 +1286,25 @@ sign-off level names of its own, as listed below.
 .. table:: Base and derivative
 
    =====================  =====================================  ==========================================
-   Item                   Base, releases 1.4 and 1.5             W16 derivative
+   Item                   Base, releases 1.4 to 1.7              W16 derivative
    =====================  =====================================  ==========================================
    sign-off levels        ``pwu_lane``, ``pwu_top``,             ``pwu_lane_w16``, ``pwu_top_w16``
-                          ``pwu_top_02h``
+                          ``pwu_top_02h``, ``pwu_top_03h``,
+                          ``pwu_top_04h``
    configurations         ``signoff/pwu_lane.toml``,             ``signoff/pwu_lane_w16.toml``,
-                          ``signoff/pwu_top.toml``,              ``signoff/pwu_top_w16.toml``
-                          ``signoff/pwu_top_02h.toml``
+                          ``signoff/pwu_top.toml`` and one for   ``signoff/pwu_top_w16.toml``
+                          each revision of the top
    modules, instances     ``pwu_lane``, ``pwu_top``,             the same
                           ``u_lane0`` to ``u_lane3``
    ``RUN_WIDTH``          8                                      16, set in a build copy of ``pwu_pkg``
-   function and ``ID``    01h (0x5057_0108), 02h (0x5057_0208),  03h, 0x5057_0310
-                          03h (0x5057_0308)
-   RTL                    ``rtl/``, ``eco/rtl.patch`` for 02h,   ``rtl/`` with ``eco/rtl.patch`` and
-                          and ``eco/rtl_03h.patch`` for 03h      ``eco/rtl_03h.patch``
+   function and ``ID``    01h (0x5057_0108), 02h (0x5057_0208),  04h, 0x5057_0410
+                          03h (0x5057_0308), 04h (0x5057_0408)
+   RTL                    ``rtl/``, ``eco/rtl.patch`` for 02h,   ``rtl/`` with ``eco/rtl.patch``,
+                          ``eco/rtl_03h.patch`` for 03h and      ``eco/rtl_03h.patch`` and
+                          ``eco/rtl_04h.patch`` for 04h          ``eco/rtl_04h.patch``
    testbench              locked, ``eco/bench.patch`` for 02h,   locked, with ``eco/bench.patch``,
-                          and ``eco/bench_03h.patch`` for 03h    ``eco/bench_03h.patch`` and then
+                          ``eco/bench_03h.patch`` for 03h and    ``eco/bench_03h.patch``,
+                          ``eco/bench_04h.patch`` for 04h        ``eco/bench_04h.patch`` and then
                                                                  ``w16/bench.patch``
    cases                  ``tests/cases``                        ``tests/cases_w16``
    limits                 locked                                 locked, copied unchanged from the base
@@ -1306,16 +1312,17 @@ sign-off level names of its own, as listed below.
 
 ``make w16-tree`` copies the project into a build tree
 (``build/w16/tree``), applies ``eco/rtl.patch``, ``eco/bench.patch``,
-``eco/rtl_03h.patch``, ``eco/bench_03h.patch`` and ``w16/bench.patch`` there
-and sets ``RUN_WIDTH`` to 16 in the copy's package. ``eco/formal_03h.patch``
+``eco/rtl_03h.patch``, ``eco/bench_03h.patch``, ``eco/rtl_04h.patch``,
+``eco/bench_04h.patch`` and ``w16/bench.patch`` there and sets
+``RUN_WIDTH`` to 16 in the copy's package. ``eco/formal_03h.patch``
 adds revision 03h's new synchronizer wrapper to the file lists of the
 project's proofs that read the register file. Every rule of the base then runs in that tree unchanged and writes
 its files under ``build/w16``. The derivative's own layout settings, in
 ``w16/flow/lane.tcl`` and ``w16/flow/top.tcl``, are appended to the copy's
 flow configuration (section 12.6). No RTL change was needed at W = 16, so
-there is no ``w16/rtl.patch``. ``ID`` reads 0x5057_0310 (revision 03h, run
+there is no ``w16/rtl.patch``. ``ID`` reads 0x5057_0410 (revision 04h, run
 width 10h), ``STATUS[4]`` (``stalled``) works as section 11.1 gives, and
-the register file's crossings are those of section 13.
+the register file's crossings are those of sections 13 and 14.
 
 The locked testbench derives its figures from the run width that it reads
 in ``ID``, except for one floor in its ``boundary_reset`` run. That run
@@ -1466,20 +1473,21 @@ and a leaf inverter that took one of them with seven loads at the strips
 drove 0.36 pF at 2.2 ns of slew and missed recovery by 1.1 ns at global
 route.
 
-Revision 03h's register file holds 35 registers without reset, whose reset
-pins are tied high. The top's ties stand beside their loads, one group per
-instance, so these took 35 tie cells (255 um2) and the own rows to 70.02%
-after the placement repairs. At the derivative's top, standard cells in one
-50 um square share a tie (setting ``tie_cell_span``, unset at W = 8), which
-took the top from 165 ties to 135 (R56).
+Revision 03h's register file holds 35 registers without reset, and
+revision 04h's 37, whose reset pins are tied high. The top's ties stand
+beside their loads, one group per instance, so the 35 took 35 tie cells
+(255 um2) and the own rows to 70.02% after the placement repairs. At the
+derivative's top, standard cells in one 50 um square share a tie (setting
+``tie_cell_span``, unset at W = 8), which took the top from 165 ties to 135
+(R56), and 135 again with revision 04h (R58).
 
-After the placement repairs the top's own rows hold 69.96%, the west region
-68.9% and the east region 69.7% (R56). Eight placement draws with the
-final trees, on the netlist before revision 03h, spread over 0.09 point in
-the own rows, 0.37 in the west region and 0.20 in the east, and two of them
-put the east region at 70.08% and 70.09% (R54). The outline thus meets the
-70% ceiling with no margin for the draws' spread. A wider east region would
-take the top's start below 64%.
+After the placement repairs the top's own rows hold 69.8%, the west region
+68.6% and the east region 69.3% (R58, revision 04h). Eight placement draws
+with the final trees, on the netlist before revision 03h, spread over 0.09
+point in the own rows, 0.37 in the west region and 0.20 in the east, and
+two of them put the east region at 70.08% and 70.09% (R54). The outline
+thus meets the 70% ceiling with little margin for the draws' spread. A
+wider east region would take the top's start below 64%.
 
 12.7 Size
 ---------
@@ -1558,13 +1566,13 @@ those of every revision where the table does not name one.
 .. table:: Core reset assertion and the APB side
 
    ================================================  ===============================================================
-   Access                                            Outcome in revision 03h and the W16 derivative
+   Access                                            Outcome in revisions 03h and 04h and the W16 derivative
    ================================================  ===============================================================
    core-side read waiting for its acknowledge        completes with ``apb_pslverr`` and 0, two edges after the flag's
                                                      edge at the latest, which is within three ``pclk`` cycles of the
                                                      assertion (one edge more for an assertion in the setup time)
-   core-side read whose acknowledge is taken at      completes with the value read, which ``read_hold`` keeps
-   the flag's edge
+   core-side read whose acknowledge is taken at      completes with the value read before the assertion, which
+   the flag's edge                                   ``read_hold`` keeps (revision 03h: section 14.1)
    core-side read decoded at the flag's edge         waits, and fails as the first row one edge later
    core-side write decoded at the flag's edge        completes without ``apb_pslverr`` and has no effect, as every
                                                      core-side write
@@ -1613,11 +1621,127 @@ reset-crossing test (``make reset-crossing``) therefore runs the register
 file's netlist with a delay of its own on each register's input and sweeps
 each reset's assertion across the cycles of a core-side read, a
 configuration start and a configuration load, and short core reset pulses
-across a read whose counters the reset clears. It fails on revision 02h's
-RTL (``make reset-crossing-broken``) and passes on revision 03h's and the
-W16 derivative's. Without a reset on ``read_hold``, a ``read_request``
+across a read whose counters the reset clears. In these scenarios (A to D)
+it fails on revision 02h's RTL (``make reset-crossing-broken``) and passes
+on revision 03h's. Section 14.3 gives the scenarios that revision 03h
+fails. Without a reset on ``read_hold``, a ``read_request``
 synchronizer whose second stage kept its value through a short core reset
 would reload ``read_hold`` after the reset and return that value, which
 ``make reset-crossing-mutant`` shows. Equivalence of the changed netlist with revision 03h's
 RTL, sign-off with a ``[frozen]`` table against revision 02h, the scan
 flush, the reset X-check and the flat run are as for revision 02h (R56).
+
+14. Revision 04h
+================
+
+Release 1.7 changes the top to revision 04h in the metal layers alone, on
+revision 03h's routed database, as revision 03h was made on 02h (section
+13). The W16 derivative carries the same RTL change in its own layout
+(section 12). The lanes are unchanged.
+
+14.1 Function
+-------------
+
+In revision 03h the ``clk`` half of the read handshake,
+``u_read_request_sync`` and ``read_ack``, is cleared by the core reset,
+while ``read_request``, a ``pclk`` register, stays high for a read that is
+waiting. After the release the ``clk`` half takes the request as a new one,
+sets ``read_ack`` again and loads ``read_hold`` with the value after the
+reset. The release comes on the second ``clk`` edge after the assertion at
+the earliest, the synchronizer takes the request at the next two edges and
+``read_hold`` is loaded at the edge after, so the load comes at least four
+``clk`` periods (25.8 ns) after the assertion. With a
+longer ``pclk`` period, or with ``pclk`` stopped during the reset, it can
+come before the flag's edge, where ``pclk`` takes ``read_hold`` under the
+acknowledge that it took before the reset, so the read completes without
+``apb_pslverr`` with the value after the reset, or with a mix of bits when
+the load falls in the setup time of that edge. Revision 04h changes the
+registers below, and ``ID`` reads 04h in bits 15:8.
+
+.. table:: Registers changed by revision 04h
+
+   ==============================  ============================  ==============================================
+   Register                        Revision 03h                  Revision 04h
+   ==============================  ============================  ==============================================
+   ``u_read_request_sync``, both   cleared by the core reset     no reset. After a core reset it gives
+   stages                                                        ``read_request``'s level, not a rising edge
+   ``read_armed``                  none                          cleared by the core reset, set once the
+                                                                 synchronized request is low. The request
+                                                                 reaches ``read_ack`` and ``read_hold`` only
+                                                                 while it is set
+   ``ID[15:8]``                    03h                           04h
+   ==============================  ============================  ==============================================
+
+The RTL change is ``eco/rtl_04h.patch``, applied after
+``eco/rtl_03h.patch``::
+
+   read_armed         <= read_armed || !read_request_clk      (cleared by the core reset)
+   read_request_armed  = read_request_clk && read_armed
+
+``read_ack`` and the load of ``read_hold`` take ``read_request_armed`` in
+place of ``read_request_clk``. A request that was high at any time during a
+core reset is therefore never answered, and ``read_hold`` keeps the value
+that the last acknowledge before the reset carried until ``pclk`` has taken
+it or failed the read. Both cases of the first rows of section 13.2 then
+hold at every ``pclk`` frequency, with ``pclk`` stopped and restarted, and
+for every reset length: a waiting read completes with ``apb_pslverr`` and
+0, or with the value read before the assertion. Every other outcome of
+section 13.2, the wait states and the three-cycle bound are unchanged. The
+configuration handshake keeps its resets. A configuration request still
+high after a core reset is taken again and stages ``cfg_data``, which
+``pclk`` holds while the request is high, so the staging registers take the
+configuration that was being sent.
+
+The two stages without reset take ``read_request`` at every ``clk`` edge.
+The APB reset holds ``read_request`` at 0 and no read is raised before the
+flag shows the core running, so both stages are 0 two ``clk`` edges after
+``clk`` starts, before the core reset can release, and ``read_armed`` is set
+at the first ``clk`` edge after the release. In scan shift the two stages
+are on the chains as before, and ``scan_mode`` holds the resets inactive.
+
+14.2 Change list
+----------------
+
+The change is ``eco/revision_04h.list``, written by hand against revision
+03h's routed netlist in the line format of section 11.2 and applied by the
+same script. It uses seven spare cells and re-drives seven pins:
+
+- ``read_armed`` is ``spare_west_0_flop_0``, a ``clk`` flop on the core
+  reset tree and on its chain, about 110 um north of the register file's
+  read handshake. Its D takes NAND2(``read_armed_n``, ``read_request_clk``)
+  and an inverter gives ``read_armed_n``. A second NAND2 and inverter of the
+  same group give ``read_request_armed``, which re-drives the D pin of
+  ``read_ack`` and the NAND2B that forms the load term of ``read_hold``.
+  The synchronizer's output stays on its chain.
+- The reset pins of both stages of ``u_read_request_sync`` move from the
+  reset tree's leaf to the high tie of ``spare_apb_0``.
+- ``ID[15:8]`` goes from 03h to 04h. ``apb_prdata[8]`` takes revision 02h's
+  MUX2 output again, which clears the bit in an ID read, and
+  ``apb_prdata[9]`` the base's next-state net, which holds 0 there. An
+  inverter and a NAND2 of ``spare_apb_0`` set ``apb_prdata[10]`` in an ID
+  read from the ID load term, as revision 02h set bit 9.
+
+The 19 nets whose pins change (six new, seven tapped, the reset leaf and
+five spare ties) are routed again on revision 03h's database on Metal2 to
+Metal5 with every other wire, cell and fill cell kept. The longest is
+``spare_west_0_high`` at 382 um, and ``read_request_armed`` runs 132 um
+(R58). Metal1 to Metal5 and Via1 to Via4 change, 9 masks (``make
+mask-changes-04h`` against revision 03h). No cell is added, removed, moved
+or resized, and the clock tree and the chains are those of revision 03h.
+
+14.3 Tests
+----------
+
+The locked testbench runs on revision 04h's RTL with
+``eco/bench_04h.patch``, which reads the new ``ID`` and changes nothing
+else. The reset crossing test of section 13.4 also sweeps short core reset
+pulses across a read with ``pclk`` at 40, 32.25 and 97.3 ns (scenarios E to
+G), and stops ``pclk`` at four points of a read while a core reset of 2 to
+23 ``clk`` cycles comes and goes (H to K). A completion without
+``apb_pslverr`` whose value is not the one before the reset is a finding.
+Revision 03h gives 40,737 of them in E, F, G and K (``make
+reset-crossing-broken-03h``), and revision 04h and the W16 derivative's RTL
+give none in any scenario (R58). Equivalence of the changed netlist with
+revision 04h's RTL, sign-off with a ``[frozen]`` table against revision
+03h, the scan flush, the reset X-check and the flat run are as for revision
+03h (R58).
