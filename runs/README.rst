@@ -45,6 +45,11 @@ checks, and the W16 top laid out again with revision 03h's RTL and signed
 off with ``--record``, both on the development build of commit 7682170.
 R57 is the release run of commit 7682170 from a clean checkout, all six
 levels and every project step, and its row gives the base top's figures.
+R58 is revision 04h, a metal change of revision 03h signed off with
+``--record`` and its own checks, and the W16 top laid out again with
+revision 04h's RTL and both W16 levels signed off with ``--record``, on the
+development build of commits 9d328d8 to 4ddbe4e, which change no layout
+after 9d328d8.
 
 .. table:: Runs
 
@@ -98,6 +103,8 @@ levels and every project step, and its row gives the base top's figures.
    R56  03h    sign-off (whole)      +0.133    0         +0.040  0            0    5.733 mm2           7682170
    R56  w16 T  sign-off (whole)      +0.163    0         +0.056  0            0    6.571 mm2           7682170
    R57  all    release run           +0.134    0         +0.040  0            0    5.733 mm2           7682170
+   R58  04h    sign-off (whole)      +0.133    0         +0.040  0            0    5.733 mm2           9d328d8
+   R58  w16 T  sign-off (whole)      +0.176    0         +0.050  0            0    6.571 mm2           9d328d8
    ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
 
 2. Records of the project's own checks
@@ -121,12 +128,14 @@ are pictures of the layouts of R45 and R46, which are the same (made by
 ``make layout``, ``make runs/pwu_lane_routed.png`` and ``make
 runs/pwu_top_routed.png``). The routed pictures ring each spare group.
 ``pwu_lane_w16_routed.png`` and ``pwu_top_w16_routed.png`` are the routed
-levels of the W16 derivative of R52 and R56 (the top laid out with
-revision 03h's RTL), made by ``make runs/pwu_lane_w16_routed.png`` and
+levels of the W16 derivative of R52 and R58 (the top laid out with
+revision 04h's RTL), made by ``make runs/pwu_lane_w16_routed.png`` and
 ``make runs/pwu_top_w16_routed.png``, and ``pwu_top_03h_routed.png`` is
 revision 03h's top of R56 (``make runs/pwu_top_03h_routed.png``), with the
-three spare groups whose ties it takes ringed. ``signoff.csv`` also holds
-revision 03h's figures and the W16 levels' (R52, and R56 for the top).
+three spare groups whose ties it takes ringed. ``pwu_top_04h_routed.png``
+is revision 04h's top of R58 with its two spare groups ringed, and the W16
+top's picture is now that of R58. ``signoff.csv`` also holds the figures
+of revisions 03h (R56) and 04h (R58) and of the W16 levels (R58).
 
 Each of the project's own checks was seen to fail once on a bad input: the
 floorplan check on a crowded floorplan and on a turned SRAM, the scan flush
@@ -134,7 +143,8 @@ on three broken chains, the reset check on a removed reset, the flat timing
 run on its budget misses before they were listed, on iterated copies whose
 nets the lane SPEF names otherwise and on a table with an untimed pin,
 the reset crossing test on revision 02h's register file (879 findings,
-R56), ``check_slack.py`` on a final report with -0.100 ns of setup slack,
+R56) and on revision 03h's in its scenarios E to K (40,737 findings, R58),
+``check_slack.py`` on a final report with -0.100 ns of setup slack,
 ``check_route.py`` on a report with one router violation,
 ``check_ir_split.py`` when given two lane reports and no top report, the
 views check on broken copies of the views (``make views-check-broken``), the
