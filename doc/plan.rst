@@ -1483,11 +1483,14 @@ derivative's top, standard cells in one 50 um square share a tie (setting
 
 After the placement repairs the top's own rows hold 69.8%, the west region
 68.6% and the east region 69.3% (R58, revision 04h). Eight placement draws
-with the final trees, on the netlist before revision 03h, spread over 0.09
-point in the own rows, 0.37 in the west region and 0.20 in the east, and
-two of them put the east region at 70.08% and 70.09% (R54). The outline
-thus meets the 70% ceiling with little margin for the draws' spread. A
-wider east region would take the top's start below 64%.
+with the final trees on revision 04h's netlist (seeds 2 to 9) hold every
+region under 70%, at most 69.90% in the own rows, 69.07% in the west and
+69.82% in the east, and spread over 0.09 point in the own rows, 0.56 in
+the west region and 1.29 in the east (R58). On the netlist before revision
+03h two of eight draws had put the east region at 70.08% and 70.09% (R54).
+The outline thus meets the 70% ceiling in every draw, with a margin of
+0.10 point in the own rows, less than the spread of the regions. A wider
+east region would take the top's start below 64%.
 
 12.7 Size
 ---------

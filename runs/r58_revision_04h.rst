@@ -186,6 +186,25 @@ and without one it is "stuck at 0", which the ``apb_reset`` run catches.
 The other survivors are the base's at the same places, and none is on a
 line that revision 04h changes.
 
+Eight placement draws of the W16 top on revision 04h's netlist (``make
+w16-placement-draws``, seeds 2 to 9, 45 s on two jobs of four threads):
+
+.. code-block:: text
+
+   seed   own rows    west    east  draw
+   2         69.87   68.79   69.34  complete
+   3         69.88   68.80   69.53  complete
+   4         69.81   69.04   69.27  complete
+   5         69.82   68.86   69.44  complete
+   6         69.82   68.85   69.31  complete
+   7         69.90   68.77   69.82  complete
+   8         69.89   68.51   68.53  complete
+   9         69.86   69.07   68.87  complete
+   spread      0.09    0.56    1.29  over 8 complete draws
+
+Every draw holds every region under 70%, where two of R54's eight draws on
+the netlist before revision 03h put the east region over it.
+
 5. Sign-off
 ===========
 
@@ -241,8 +260,7 @@ The W16 lane's +0.039 ns at ``u_win_mem.capture_data[20]`` is unchanged.
 ==========
 
 The release run of ``make signoff`` from a clean checkout is R59. The
-placement draws were not repeated on the W16 top's new netlist, and the
-kit's extra DRC rules were not run on either new top GDS. ``make w16-formal``
+kit's extra DRC rules were not run on the W16 top's GDS. ``make w16-formal``
 ended at the read request synchronizer's cover, which is unreached on
 revision 04h's RTL because the mutant's change, a second stage without
 reset, is the design itself there, so that proof decides nothing at W = 16
