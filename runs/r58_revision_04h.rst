@@ -250,11 +250,24 @@ The W16 correlation check (``make w16-signoff-slack``) failed at the top:
    hold   fast      +0.057        +0.050        -0.000           +0.010
    FAIL setup: u_strip_out1.entry[46]$_DFFE_PP0P_/D is +0.021 ns more optimistic than sign-off, beyond 0.02 ns
 
-The wires of the 200 worst paths agree within 1.6 ps and the cell stages
-differ by up to 7.1 ps. The same top of revision 03h read +0.019 ns (R56).
-The miss is listed as ``correlation_top_w16`` in ``signoff/pending``
-(commit f35eb15), and the check then passes with both W16 levels listed.
+The same top of revision 03h read +0.019 ns (R56). The data stages of the
+endpoint's path, from ``A_DOUT[12]`` of ``u_strip_buf1``'s SRAM through
+four gates, agree within 1 ps. The clock paths do not: the flow's
+extraction reads 7 to 14% more capacitance than sign-off's on the clock
+trunk nets, which carry the tree's double-spacing rule
+(``clknet_8_1_0_clk`` 95.8 fF against 83.7 fF), so the flow clocks the
+register 53 ps late and the SRAM 35 ps late, and the path gains 18 ps of
+the 21. The miss is listed as ``correlation_top_w16`` in
+``signoff/pending`` (commit f35eb15), and the check then passes with both
+W16 levels listed.
+
 The W16 lane's +0.039 ns at ``u_win_mem.capture_data[20]`` is unchanged.
+Its path runs from the lane input ``win_data[20]`` through the port buffer
+and two repeaters, which drive 0.24, 0.18 and 0.34 pF at 0.76 to 1.23 ns
+of slew, to the window's write-data capture register. At those slews
+sign-off's extraction, 1 to 2% higher on these nets, gives 21 ps more
+arrival and 14 ps more setup time. The pending row had named it an SRAM
+read path, which it is not.
 
 6. Not run
 ==========
