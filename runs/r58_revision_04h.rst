@@ -265,7 +265,7 @@ The W16 lane's +0.039 ns at ``u_win_mem.capture_data[20]`` is unchanged.
 Its path runs from the lane input ``win_data[20]`` through the port buffer
 and two repeaters, which drive 0.24, 0.18 and 0.34 pF at 0.76 to 1.23 ns
 of slew, to the window's write-data capture register. At those slews
-sign-off's extraction, 1 to 2% higher on these nets, gives 21 ps more
+sign-off's extraction, 0.4 to 1.2% higher on these nets, gives 21 ps more
 arrival and 14 ps more setup time. The pending row had named it an SRAM
 read path, which it is not.
 
