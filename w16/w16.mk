@@ -171,6 +171,19 @@ w16-signoff-lane: w16-layout
 w16-signoff-top: w16-layout
 	signoff run signoff/pwu_top_w16.toml --out $(W16_SIGNOFF)/pwu_top
 
+# The kit's extra DRC rules on the derivative's top GDS, which sign-off's
+# configuration leaves out at the top, in a copy of the configuration run
+# for its DRC alone
+W16_DRC_EXTRA := $(W16_SIGNOFF)/pwu_top_drc_extra
+
+.PHONY: w16-signoff-top-drc-extra
+w16-signoff-top-drc-extra: w16-layout
+	@mkdir -p $(W16_SIGNOFF)
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = 2/patience = 4/' \
+	  -e '0,/^include/s//name    = "pwu_top_w16"\ninclude/' signoff/pwu_top_w16.toml > $(W16_SIGNOFF)/pwu_top_w16_drc_extra.toml
+	grep -q '^extra_rules = true' $(W16_SIGNOFF)/pwu_top_w16_drc_extra.toml
+	signoff run $(W16_SIGNOFF)/pwu_top_w16_drc_extra.toml --only drc --out $(W16_DRC_EXTRA)
+
 w16-signoff-record: w16-layout
 	signoff run signoff/pwu_lane_w16.toml --record --out $(W16_SIGNOFF)/pwu_lane
 	signoff run signoff/pwu_top_w16.toml --record --out $(W16_SIGNOFF)/pwu_top
