@@ -269,11 +269,21 @@ sign-off's extraction, 0.4 to 1.2% higher on these nets, gives 21 ps more
 arrival and 14 ps more setup time. The pending row had named it an SRAM
 read path, which it is not.
 
+The kit's extra DRC rules, which the tops' configurations leave out, were
+run on the GDS of revisions 03h and 04h (``make signoff-top-03h-drc-extra``,
+``make signoff-top-04h-drc-extra``) and of the W16 top (``make
+w16-signoff-top-drc-extra``, new), each by sign-off's DRC alone:
+
+.. code-block:: text
+
+   pwu_top_03h  PASS  drc  3 of 3 items passed, 404 s
+   pwu_top_04h  PASS  drc  3 of 3 items passed, 433 s
+   pwu_top_w16  PASS  drc  3 of 3 items passed, 442 s
+
 6. Not run
 ==========
 
-The release run of ``make signoff`` from a clean checkout is R59. The
-kit's extra DRC rules were not run on the W16 top's GDS. ``make w16-formal``
+The release run of ``make signoff`` from a clean checkout is R59. ``make w16-formal``
 ended at the read request synchronizer's cover, which is unreached on
 revision 04h's RTL because the mutant's change, a second stage without
 reset, is the design itself there, so that proof decides nothing at W = 16
