@@ -345,9 +345,8 @@ Revisions 01h and 02h count it from the assertion itself. A core-side access
 decoded in that time completes in its first access cycle with
 ``apb_pslverr`` and reads 0. In revisions 03h and 04h a core-side access
 decoded at the first ``pclk`` edge after the assertion is taken as for a
-running core:
-a read waits and then fails as below, and a write completes without
-``apb_pslverr`` and has no effect, as every core-side write.
+running core: a read waits and then fails as below, and a write completes
+without ``apb_pslverr`` and has no effect, as every core-side write.
 
 A core-side read that has raised ``apb_pready`` when the core reset asserts
 completes with the value read. One that has not completes within three
