@@ -50,7 +50,9 @@ R58 is revision 04h, a metal change of revision 03h signed off with
 revision 04h's RTL and both W16 levels signed off with ``--record``, on the
 development build of commits 9d328d8 to f13c51a, which change no layout
 after 9d328d8; its DRC row is the kit's extra rules on the GDS of the 03h,
-04h and W16 tops, each run alone.
+04h and W16 tops, each run alone. R59 is the release run of commit f35eb15
+from a clean checkout, all seven levels and every project step, and its
+row gives the base top's figures.
 
 .. table:: Runs
 
@@ -107,6 +109,7 @@ after 9d328d8; its DRC row is the kit's extra rules on the GDS of the 03h,
    R58  04h    sign-off (whole)      +0.133    0         +0.040  0            0    5.733 mm2           9d328d8
    R58  w16 T  sign-off (whole)      +0.176    0         +0.050  0            0    6.571 mm2           9d328d8
    R58  tops   DRC, extra rules      n/a       n/a       n/a     n/a          0    5.733, 6.571 mm2    9d328d8
+   R59  all    release run           +0.134    0         +0.040  0            0    5.733 mm2           f35eb15
    ===  =====  ====================  ========  ========  ======  ===========  ===  ==================  =======
 
 2. Records of the project's own checks
